@@ -38,6 +38,7 @@
       "+test=corners",
       "+test=malformed",
       "+test=longlist",
+      "+test=lanemix",
       "+test=queue",
       "+test=stream",
       "+test=hitbus",

@@ -21,12 +21,14 @@ Rows C1 to C5 come from a second reading of the plan.
        about 1,106 cycles a pass. Any list of *n* entries costs 512 + *n* reads of
        one single-port list, so no schedule keeps 1,000 cycles for *n* above about 470.
      - Serious
-     - Empty tracks take no stream slot. The single-track list limit is 416
+     - Empty tracks take no stream slot. The single-track list limit is 399
        entries, stated in :doc:`interface` as a rule for the sender. A longer list
        sets ``RING`` and is still processed exactly. The conflict for longer lists
-       remains and is measured.
+       remains and is measured. The limit was first 416, derived for one long list
+       alone. With the worst lane mix (``lanemix``) it gave a 1,017-cycle pass.
      - ``workload`` (goals ``bench_pass_cycles`` and ``bench_event_cycles``),
-       ``longlist`` (pass lengths at 416 and 512)
+       ``longlist`` (pass lengths at 399, 400 and 512), ``lanemix`` (the longest
+       pass of an event without errors, checked against 1,000 cycles)
    * - R2
      - A 9-bit start cannot encode 512, so a full lane followed by empty tracks and
        an empty track followed by a full one both store start 0.

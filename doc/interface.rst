@@ -111,7 +111,7 @@ of a lane belong to no track and are never used.
 A contribution whose hit index is not below *H* is kept with all five yields set
 to zero, and sets the ``HIT`` error, even when it belongs to no track. An accepted
 list longer than the single-track
-limit of 416 contributions sets the ``RING`` error and is still processed exactly.
+limit of 399 contributions sets the ``RING`` error and is still processed exactly.
 The stated list is compared, from its start to the next accepted start of its lane
 or to the lane's list count, whether or not all of it arrives.
 The ring-geometry block must not send such a list, because a pass over it can take
@@ -185,7 +185,7 @@ Address  Name            Type Reset        Fields
 0x1C     ``EVENT_COUNT`` RO   0            Events whose last result word has been sent
 0x20     ``FLIP_COUNT``  RO   0            Flips recorded, all events, including the
                                            flip of each event's last permitted pass
-0x24     ``LIMITS``      RO   0x000201A0   ``[9:0]`` single-track list limit (416),
+0x24     ``LIMITS``      RO   0x0002018F   ``[9:0]`` single-track list limit (399),
                                            ``[17:16]`` lane count
 0x28     ``PASS_CYCLES`` RO   0            ``[15:0]`` longest pass of the last completed
                                            event, in ``clk`` cycles

@@ -245,8 +245,13 @@ cycles at 115 MHz, for loading, six passes and the results.
 
 The owning lane's single-port list must serve 512 evaluation reads and *n* update
 reads in every pass, so no schedule within the five memories keeps a pass under
-1,000 cycles for every *n* up to 512. The single-track list limit of 416
-contributions keeps the bound: see the measured pass lengths in the README.
+1,000 cycles for every *n* up to 512. The single-track list limit of 399
+contributions keeps the bound for every event without errors. The longest pass
+comes from a lane that holds, in track order, the list at the limit, one list
+that fills the lane, five one-entry lists and then empty tracks. The walk reaches
+the empty tracks only after the last list is taken, and each waits for a free
+slot of its lane, so each adds two cycles. This mix takes 999 cycles at the limit
+and 1,017 cycles with a 416-entry list. The README lists the measured figures.
 
 Clocks and resets
 -----------------

@@ -179,7 +179,7 @@ def case_random(seed=202):
     events = []
     plans = [
         {"tracks": 12, "hits": 96, "shared": True},
-        {"tracks": 9, "hits": 512, "long": 414},
+        {"tracks": 9, "hits": 512, "long": model.LIST_LIMIT - 2},
         {"tracks": 3, "hits": 16, "empty": True},
         {"tracks": 20, "hits": 128, "repeat": True},
         {"tracks": 1, "hits": 8},
@@ -222,8 +222,8 @@ def case_random(seed=202):
         if len(results) != 8:
             problems.append("eight events expected")
         longest = max(len(track.entries) for event in events for track in event.tracks)
-        if not 400 <= longest <= model.LIST_LIMIT:
-            problems.append("no list of about 416 contributions")
+        if not model.LIST_LIMIT - 16 <= longest <= model.LIST_LIMIT:
+            problems.append("no list near the single-track limit")
         if sum(len(result.flips) for result in results) < 8:
             problems.append("too few flips")
         updated_repeat = False
@@ -416,6 +416,18 @@ def case_corners():
                    and all((values[MUON] - values[PION]) & 32 for _, values in muon.entries)
                    and [flip[:3] for flip in lowered_flips] == [(1, PION, KAON)]))
 
+    # Put a pion and an electron yield of one track on each hit, so that the flip to electron and the flip back
+    # both have a gain of about -4.6 million and the track's gain saturates at -2^23
+    entries = []
+    for hit in range(70):
+        entries.append((hit, [0, 0, 2047, 0, 0]))
+        entries.append((hit, [2047, 0, 0, 0, 0]))
+    events.append(Event([Track([100] * 5, entries)], [0] * 70, model.SUM_MIN, 2))
+    checks.append(("result gain below -2^23", lambda r: [flip[:3] for flip in r.flips] == [(0, PION, ELECTRON), (0, ELECTRON, PION)]
+                   and all(model.SUM_MIN < flip[3] < 0 for flip in r.flips)
+                   and sum(flip[3] for flip in r.flips) < model.SUM_MIN
+                   and r.words[0][0] & 0xFFFFFF == 0x800000))
+
     def check(results):
         problems = []
         for (name, test), result in zip(checks, results):
@@ -582,7 +594,49 @@ def case_longlist():
             if any(len(entries) != 512 for entries in lane_lists(event)):
                 problems.append("lanes are not full")
         if not events[2].tracks[2].entries:
-            problems.append("the list of 417 entries is not followed by another list in lane 0")
+            problems.append("the list one above the limit is not followed by another list in lane 0")
+        return problems
+
+    return events, check
+
+
+def case_lanemix():
+    rng = random.Random(707)
+    events = []
+
+    # Lay out each lane as one list at the limit, one list that fills the lane, five one-entry lists, and then
+    # empty tracks. The walk reaches the empty tracks only after the last list is taken, and they retire one
+    # per slot of the lane behind the one-entry tracks, so each of them adds two cycles to the pass.
+    tail = 5
+    layout = [model.LIST_LIMIT, model.MAX_LIST - model.LIST_LIMIT - tail] + [1] * tail
+    layout += [0] * (model.MAX_TRACKS // LANES - len(layout))
+
+    # Load 512 and then 510 hits, so that pass 1 starts in each phase of the slots
+    for hit_count in (512, 510):
+        tracks = []
+        for number in range(model.MAX_TRACKS):
+            length = layout[number // LANES]
+            if length == 0:
+                tracks.append(empty_track())
+            else:
+                kind = "kaon" if number == 0 else "pion"
+                tracks.append(make_track(rng, ring_hits(rng, length, hit_count), kind))
+        events.append(Event(tracks, random_backgrounds(rng, hit_count), 0, 2))
+
+    def check(results):
+        problems = []
+        for event, result in zip(events, results):
+            lengths = [len(track.entries) for track in event.tracks]
+            if result.errors:
+                problems.append("errors %#x" % result.errors)
+            if any(lengths[lane::LANES] != layout for lane in range(LANES)):
+                problems.append("a lane does not follow the layout")
+            if not result.flips or result.flips[0][0] != 0 or lengths[0] != model.LIST_LIMIT:
+                problems.append("pass 1 does not flip the list at the limit")
+            if result.passes != 2:
+                problems.append("two passes expected")
+        if len({len(event.beats()) % 2 for event in events}) != 2:
+            problems.append("both events load in the same slot phase")
         return problems
 
     return events, check
@@ -611,14 +665,14 @@ def case_queue():
 CASES = [
     ("workload", case_workload,
      "One full event for throughput and power: 64 tracks, 512 hits and 512 contributions in each lane, "
-     "with no list above 416 entries. Eight tracks carry electron, kaon or proton rings, and every other "
+     "with no list above 399 entries. Eight tracks carry electron, kaon or proton rings, and every other "
      "track is pion-like, so each of the six passes flips a track and the pass limit of 6 ends the event. "
      "The bench reads the longest pass and the event length from this run."),
     ("random", case_random,
      "Eight events of 1 to 64 tracks and 8 to 512 hits with random thresholds and pass limits. They include "
      "tracks that share a hit at the end of one list and the start of the next in the lane, lists that "
      "repeat a hit back to back (one of them is flipped and updated), an empty list, and a kaon list of "
-     "414 entries."),
+     "397 entries."),
     ("corners", case_corners,
      "Directed events, in this order: saturated delta sums and gains on zero-background hits (which also "
      "clamp mu = 0 to 1); accumulators clamped at 2^32 - 1 while loading and at 0 by an update, with a log "
@@ -629,9 +683,11 @@ CASES = [
      "tracks ahead of the two tracks that fill lane 0; hit indices at and above H; an event whose last "
      "contribution and both lanes' first evaluation reads fall on hit 7; the tie of tracks 2 and 3 again at "
      "pass limit 1, where only track 2 may flip; a kaon gain above 2^23 - 1 before saturation, from a delta "
-     "sum that does not saturate; and a muon flip of lane-0 track 0 at most 48 ahead of a kaon in lane 1. "
-     "Every muon yield of that track lies above its pion yield by a difference with bit 5 set, so 1/64 "
-     "photon less on any of its muon alternatives would flip the kaon instead."),
+     "sum that does not saturate; a muon flip of lane-0 track 0 at most 48 ahead of a kaon in lane 1; and, "
+     "with the threshold at -2^23, a flip to electron and back that each have a gain of about -4.6 million, "
+     "so the track's result gain saturates at -2^23. Every muon yield of the muon track lies above its pion yield "
+     "by a difference with bit 5 set, so 1/64 photon less on any of its muon alternatives would flip the "
+     "kaon instead."),
     ("malformed", case_malformed,
      "Malformed events, each followed by a good one: tlast on header 0, in the track table, in the "
      "backgrounds, in the lane-0 list and in the lane-1 list; three beats past the stated length; counts "
@@ -639,10 +695,18 @@ CASES = [
      "rejected starts, one not above the previous accepted start of its lane and one at or above its "
      "lane's count."),
     ("longlist", case_longlist,
-     "Three full events with pass limit 2 in which pass 1 flips track 0. Its list has 416 entries in the "
+     "Three full events with pass limit 2 in which pass 1 flips track 0. Its list has 399 entries in the "
      "first event and fills lane 0 with 512 entries in the second, which sets RING. In the third it has "
-     "417 entries and is followed by other accepted lists of lane 0, which sets RING as well. The bench "
+     "400 entries and is followed by other accepted lists of lane 0, which sets RING as well. The bench "
      "reads the pass length, which includes the update of that list."),
+    ("lanemix", case_lanemix,
+     "Two full events with pass limit 2 in which pass 1 flips track 0, whose list has 399 entries, the "
+     "single-track limit. Each lane holds, in track order, a list of 399 entries, one of 108, five of one entry "
+     "and 25 empty tracks. The empty tracks are reached only after the last list is taken and wait for free "
+     "slots of their lane, which gives the longest pass found for an event without errors. The second event "
+     "has 510 hits, which moves pass 1 to the other phase of the retirement slots. The bench reads the longest "
+     "pass, and then repeats the first event after an idle longer than the 65,535-cycle range of the pass "
+     "timer."),
     ("queue", case_queue,
      "One event of 64 tracks with one contribution each, so both lanes finish a track every cycle or two. "
      "Pass limit 4, and every pass flips a track."),

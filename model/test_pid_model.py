@@ -145,6 +145,14 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(result.flips, [(0, PION, KAON, 8388607), (0, KAON, PROTON, 8388607 - (2047 << 10))])
         self.assertEqual(result.words[0][0] & 0xFFFFFF, 0x7FFFFF)
 
+    def test_result_gain_saturates_low(self):
+        entries = []
+        for hit in range(70):
+            entries += [(hit, [0, 0, 2047, 0, 0]), (hit, [2047, 0, 0, 0, 0])]
+        result = run(stream([(EQUAL_TOTALS, entries)], [0] * 70), -(1 << 23), 2)
+        self.assertEqual(result.flips, [(0, PION, ELECTRON, -4570720), (0, ELECTRON, PION, -4570720)])
+        self.assertEqual(result.words[0][0] & 0xFFFFFF, 0x800000)
+
     def test_sum_saturates_low(self):
         track = (EQUAL_TOTALS, [(hit, [0, 0, 2047, 0, 0]) for hit in range(300)])
         result = run(stream([track], [0] * 300), -(1 << 23), 1)
@@ -248,7 +256,7 @@ class StreamTest(unittest.TestCase):
         self.assertEqual(result.flips, [(62, PION, KAON, 512 * 1660)])
 
     def test_ring_limit(self):
-        for length, errors in ((416, 0), (417, model.RING)):
+        for length, errors in ((model.LIST_LIMIT, 0), (model.LIST_LIMIT + 1, model.RING)):
             track = (EQUAL_TOTALS, [(hit % 512, [0, 0, 100, 0, 0]) for hit in range(length)])
             self.assertEqual(run(stream([track], [ONE] * 512)).errors, errors)
 

@@ -7,7 +7,7 @@ package pid_pkg;
   localparam logic [2:0] HYP_NONE = 3'd7;
 
   // Single-track list limit
-  localparam int LIST_LIMIT = 416;
+  localparam int LIST_LIMIT = 399;
 
   // Error bits of ERRORS
   localparam int ERR_COUNT = 0;
