@@ -428,6 +428,26 @@ def case_corners():
                    and sum(flip[3] for flip in r.flips) < model.SUM_MIN
                    and r.words[0][0] & 0xFFFFFF == 0x800000))
 
+    # Flip lane-1 track 1 to proton on backgrounds where every proton log input would round up by one LSB
+    # with bit 1 of its interpolation step set, so that the bit stuck at 1 changes the reported gain
+    entries = [(hit, [clip(mean * rng.uniform(0.9, 1.1)) for mean in PROFILES["proton"][0]]) for hit in range(8)]
+    proton = Track(ring_totals(entries, PROFILES["proton"][1]), entries)
+    backgrounds = []
+    for _, values in entries:
+        offset = values[PROTON] << 13
+        level = rng.randint(background, 3 * background)
+        while model.ln_fixed(level + offset, 2) == model.ln_fixed(level + offset):
+            level += 1
+        backgrounds.append(level)
+    proton_event = Event([empty_track(), proton], backgrounds, 0, 1)
+    events.append(proton_event)
+
+    # Run it again with bit 1 of the proton step forced in lane 1, which must change track 1's word
+    forced = model.Engine(forced_steps={(1, 3): 2}).run(proton_event.beats(), 0, 1)
+    checks.append(("proton step bit 1", lambda r: [flip[:3] for flip in r.flips] == [(1, PION, PROTON)]
+                   and [flip[:3] for flip in forced.flips] == [(1, PION, PROTON)]
+                   and forced.words[1][0] - r.words[1][0] == len(proton.entries)))
+
     def check(results):
         problems = []
         for (name, test), result in zip(checks, results):
@@ -687,7 +707,9 @@ CASES = [
      "with the threshold at -2^23, a flip to electron and back that each have a gain of about -4.6 million, "
      "so the track's result gain saturates at -2^23. Every muon yield of the muon track lies above its pion yield "
      "by a difference with bit 5 set, so 1/64 photon less on any of its muon alternatives would flip the "
-     "kaon instead."),
+     "kaon instead. The last event flips lane-1 track 1 to proton on 8 hits whose backgrounds are chosen so that "
+     "each proton log input would round up by one LSB if bit 1 of its interpolation step were set, so a "
+     "stuck step bit in that log unit changes the reported gain by 8."),
     ("malformed", case_malformed,
      "Malformed events, each followed by a good one: tlast on header 0, in the track table, in the "
      "backgrounds, in the lane-0 list and in the lane-1 list; three beats past the stated length; counts "

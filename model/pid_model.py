@@ -58,14 +58,15 @@ def signed24(value):
     return value - (1 << 24) if value & 0x800000 else value
 
 
-def ln_fixed(x):
+def ln_fixed(x, forced_step=0):
     if not 1 <= x <= WORD_MAX:
         raise ValueError("log input out of range: %d" % x)
     position = x.bit_length() - 1
     normal = (x << (31 - position)) & WORD_MAX
     index = bits(normal, 25, 6)
     fraction = bits(normal, 15, 10)
-    value = (position - 24) * LN2 + TAB[index] + ((SLOPE[index] * fraction) >> 10)
+    step = ((SLOPE[index] * fraction) >> 10) | forced_step
+    value = (position - 24) * LN2 + TAB[index] + step
     return value >> 4
 
 
@@ -124,8 +125,11 @@ class EventResult:
 
 class Engine:
 
-    def __init__(self, lanes=LANES):
+    def __init__(self, lanes=LANES, forced_steps=None):
         self.lanes = lanes
+        # Bits ORed into the interpolation step of one lane's alternative log unit, keyed by (lane, slot).
+        # They stand for a stuck step register, so that a case can be shown to reach it.
+        self.forced_steps = forced_steps or {}
         self.accumulator = [0] * MAX_HITS
         self.lists = [[0] * MAX_LIST for _ in range(lanes)]
         self.table = [0] * MAX_TRACKS
@@ -320,7 +324,8 @@ class Engine:
                         self.coverage["log_clamp_low"] += 1
                     if value > WORD_MAX:
                         self.coverage["log_clamp_high"] += 1
-                    total = sums[slot] + ln_fixed(clamp1(value)) - log_mu
+                    forced = self.forced_steps.get((lane, slot), 0)
+                    total = sums[slot] + ln_fixed(clamp1(value), forced) - log_mu
                     if total > SUM_MAX:
                         self.coverage["sum_saturated_high"] += 1
                     if total < SUM_MIN:

@@ -104,6 +104,20 @@ class LogarithmTest(unittest.TestCase):
         with self.assertRaises(ValueError):
             model.ln_fixed(0)
 
+    def test_forced_step_bits(self):
+        self.assertEqual(model.ln_fixed(ONE + (7 << 17)), 217)
+        self.assertEqual(model.ln_fixed(ONE + (7 << 17), 2), 218)
+        self.assertEqual(model.ln_fixed(ONE + (5 << 17), 2), 156)
+        self.assertEqual(model.ln_fixed(ONE + (11 << 17), 2), 337)
+
+    def test_forced_steps_reach_one_lane_and_slot(self):
+        plain = run(kaon_event(), 0, 1).flips
+        other_lane = model.Engine(forced_steps={(1, 2): 0x3FF}).run(kaon_event(), 0, 1).flips
+        kaon_slot = model.Engine(forced_steps={(0, 2): 0x3FF}).run(kaon_event(), 0, 1).flips
+        self.assertEqual(plain, [(0, PION, KAON, 17248)])
+        self.assertEqual(other_lane, plain)
+        self.assertEqual(kaon_slot, [(0, PION, KAON, 17448)])
+
 
 class ArithmeticTest(unittest.TestCase):
 
