@@ -25,7 +25,8 @@ fixed at RTL freeze, which has not been declared yet.
 ================ ======== =================================================
 Interface        Edge     Notes
 ================ ======== =================================================
-``s_axis_*``     West     Below the hit corridor
+``s_axis_*``     West     Below the track table, which lies along the west
+                          edge under the hit corridor
 ``hit_in_*``     West     In the hit corridor at mid-height, Metal3 and Metal5
 ``hit_out_*``    East     Opposite ``hit_in_*``
 ``m_axis_*``     North    In the gap between the two north SRAMs
@@ -53,11 +54,14 @@ Power
 The chip joins the TopMetal1 straps from TopMetal2. The static drop limit of 3%
 per rail is shared between the chip's grid and the block's, because the two drops
 add. The block's figure is computed with the grid fed only where the chip's
-TopMetal2 straps cross the TopMetal1 pins.
+TopMetal2 straps cross the TopMetal1 pins, with one VDD and one VSS strap every
+100 um in y, the first 50 um above the core's bottom edge. If your grid is sparser,
+the block's drop is larger than the figure in the README. The feed points are
+written by ``make power-sources`` into ``signoff/penwortham_pid.power.toml``.
 
 Sender rules
 ------------
 
-The ring-geometry block must keep every track's list within 416 contributions.
+The ring-geometry block must keep every track's list within 399 contributions.
 A longer list is processed exactly but sets ``RING`` in ``ERRORS``, and a pass over
 it can exceed 1,000 cycles, so six passes may no longer fit the 66 us budget.

@@ -253,6 +253,57 @@ the empty tracks only after the last list is taken, and each waits for a free
 slot of its lane, so each adds two cycles. This mix takes 999 cycles at the limit
 and 1,017 cycles with a 416-entry list. The README lists the measured figures.
 
+Floorplan
+---------
+
+The outline is fixed at RTL freeze. It follows from 53% utilization of the cells
+as they enter placement, each flip-flop counted as its scan twin, and of the five
+SRAMs, over the core.
+
+================= ==========================================================
+Item              Value
+================= ==========================================================
+Cells             827,501 um2 (7,159 flip-flops as scan flip-flops)
+SRAMs             651,994 um2
+Core target       2,791,500 um2, inside a 17.5 um margin
+Die               2,090.88 um x 1,393.92 um (2,914,519 um2), width over height 1.5
+Core              17.76 um to 2,073.12 um by 18.90 um to 1,375.92 um
+Hit corridor      642.41 um to 752.41 um, 110 um at mid-height
+================= ==========================================================
+
+The die height is solved from the core target and rounded up to 0.96 um, so that
+the width stays on the 0.48 um site grid.
+
+Each lane's SRAMs sit in a row along one core edge, lane 1 on the north edge (R0,
+pins down) and lane 0 on the south edge (MX, pins up). The list is at the west end
+of each row and the accumulator at the east end. The gap of 585 um between them
+takes the north and south pins. The track table lies along the west edge just
+south of the corridor (MX, pins up), beside the loader and above the ``s_axis``
+pins. In the middle of the band it left the wires between the two halves only its
+two ends to pass.
+
+Slices
+~~~~~~
+
+The flow's own script builds the slices from the data pins of each lane's SRAMs.
+Every slice is a column one register wide, centred on its data pin, with one
+register to a row. The accumulator slices stack four tiers away from the macro:
+the update path's data, bypass and write registers, then the log inputs, the log
+pipeline and the delta sums. Six rows of logic follow each tier, and a deep tier
+has two rows of logic after every six registers, so that the log pipeline's logic
+can sit among its registers. The list data registers take one row under the list's
+data pins, in two alternating bands because a register is wider than the pin
+pitch. After routing, every register of the plan must lie inside its slice box.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails follow the rows and join TopMetal1 straps directly. The straps run
+north to south, 4 um wide, one VDD and one VSS strap every 68.4 um, and they are
+the block's supply pins. Metal5 straps 2 um wide at a 15 um pitch cross each SRAM's
+Metal4 supply pins and join them to TopMetal1. Metal5 stays free for signals
+elsewhere, and TopMetal2 is left to the chip.
+
 Clocks and resets
 -----------------
 

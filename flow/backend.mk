@@ -19,7 +19,7 @@ ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS RCX_RULES
 FINAL_SETTINGS = FILL_CELLS GDS_FILES ADDITIONAL_LEFS KLAYOUT_TECH_FILE RCX_RULES
 VIEWS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES
 
-.PHONY: cts route eco final views
+.PHONY: cts route eco final views power-sources
 
 $(STAGE_DIR)/cts.inputs: $(PLACED_DB) FORCE
 	$(call fingerprint,$(PLACED_DB) constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl,$(CTS_SETTINGS))
@@ -77,3 +77,9 @@ $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR
 $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(STAGE_DIR)/views.inputs
 	@echo "== views, fast"
 	VIEW_CORNER=fast $(OPENROAD) -log $(STAGE_DIR)/views_fast.log $(SCRIPTS)/views.tcl
+
+# Supply feed points for sign-off's drop analysis
+CHIP_STRAP_PITCH ?= 100
+power-sources: $(STAGE_DIR)/3_pdn.odb
+	CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) POWER_SOURCES=signoff/penwortham_pid.power.toml \
+	  $(OPENROAD) -log $(STAGE_DIR)/power_sources.log $(SCRIPTS)/power_sources.tcl

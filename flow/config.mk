@@ -64,6 +64,10 @@ export PLACE_DENSITY = 0.62
 
 # Six rows of logic between the tiers of a slice
 export SLICE_GAP = 22.68
+
+# Two rows of logic after every six registers of a deep tier
+export SLICE_CHUNK = 6
+export SLICE_CHUNK_GAP = 2
 export SETUP_SLACK_MARGIN = 0.0
 
 # Scan

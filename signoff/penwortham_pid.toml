@@ -1,10 +1,15 @@
-include = "signoff/penwortham_pid.limits.toml"
+include = ["signoff/penwortham_pid.limits.toml", "signoff/penwortham_pid.power.toml"]
 design = "design.json"
+related_clocks = [["clk", "lite_clk"]]
+
+# Stage folder of the layout, for runs outside the default build
+[vars]
+stage = "build/lanes2"
 
 [files]
 synth = "build/lanes2/synth.v"
-odb = "build/final/penwortham_pid.odb"
-gds = "build/final/penwortham_pid.gds"
+odb = "$stage/8_final.odb"
+gds = "$stage/8_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -35,8 +40,3 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into the two-stage synchroniser of its own clock"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "lite_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the synchronisers, and the tester drives each reset on its own clock"

@@ -68,7 +68,7 @@ proc buffer_loads {load_pins cell location name} {
     set net_option [list -net [get_nets -of_objects [lindex $load_pins 0]]]
   }
   insert_buffer {*}$net_option -load_pins $load_pins -buffer_cell $cell \
-    -location $location -buffer_name $name -net_name $name
+    -location $location -buffer_name $name -net_name ${name}_net
 }
 
 # Find the SRAM clock pins on the clk net
@@ -225,7 +225,7 @@ set root_location [list [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root
 set lite_latency [mean_latency $lite_pins]
 while {$clk_latency - $lite_latency > $tolerance} {
   insert_buffer -net [sta::find_net [$lite_net getName]] -buffer_cell sg13g2_buf_4 \
-    -location $root_location -buffer_name lite_clk_balance -net_name lite_clk_balance
+    -location $root_location -buffer_name lite_clk_balance -net_name lite_clk_balance_net
   set lite_latency [mean_latency $lite_pins]
 }
 puts [format "cts: mean latency clk %.3f ns, lite_clk %.3f ns" $clk_latency $lite_latency]

@@ -96,7 +96,9 @@ set halo $::env(MACRO_HALO)
 # edge, mirrored so that its pins face up. The list sits at the west end of each
 # row and the accumulator at the east end, and the gap between them takes the
 # north and south pins. The track table sits south of the corridor, pins up,
-# west of the lane-0 accumulator's slices and towards the loader.
+# flush with the west edge beside the loader. Placed in the middle, it left the
+# wires between the two halves only its ends to pass, and global routing sent
+# hundreds of them around the west end.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -107,10 +109,10 @@ foreach inst [$block getInsts] {
     *_2P_512x32_* { set x [expr {$core_right - $macro_width}] }
     *_1P_512x64_* { set x $core_left }
     *_1P_64x64_* {
-      set accumulator_width [ord::dbu_to_microns [[$db findMaster RM_IHPSG13_2P_512x32_c2_bm_bist] getWidth]]
-      set x [expr {$core_right - $accumulator_width - 2 * $halo - $macro_width}]
+      set x $core_left
       set y [expr {$corridor_bottom - $halo - $macro_height}]
       set orientation MX
+      set table_bottom $y
     }
   }
   if {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
@@ -177,10 +179,10 @@ set hit_start [expr {0.42 * round(($middle - 0.5 * $hit_step * ([llength $hit_in
 place_pin_row $hit_in west {Metal3 Metal5} $hit_start $hit_step
 place_pin_row [port_names {hit_out_data[*] hit_out_valid}] east {Metal3 Metal5} $hit_start $hit_step
 
-# Contribution input, west, below the corridor
+# Contribution input, west, below the track table
 set stream_step 1.26
 set stream_in [port_names {s_axis_*}]
-set stream_start [expr {0.42 * floor(($corridor_bottom - $halo - $stream_step * [llength $stream_in]) / 0.42)}]
+set stream_start [expr {0.42 * floor(($table_bottom - $halo - $stream_step * [llength $stream_in]) / 0.42)}]
 place_pin_row $stream_in west Metal3 $stream_start $stream_step
 
 # Result stream, north, and register, clock, reset and scan ports, south, centred in the gaps

@@ -87,12 +87,16 @@ set_routing_layers \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # Reduce the layer capacities
-# Detailed routing slows down most where Metal2 is crowded, so Metal2 keeps the
-# least of its capacity. The corridor keeps all of Metal3 and Metal5, where the
-# hit bus runs across the block on its pin layers.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal4 0.15
-foreach {layer adjustment} {Metal3 0.5 Metal5 0.15} {
+# Every wire between the two halves crosses the band of the track table, which
+# blocks Metal2 and Metal4 along 784 um. With 0.65 on Metal2 and 0.15 on Metal4
+# the 1,400 crossings there left the rest of the band short, and global routing
+# sent 224 nets on detours of 200 um and more (slow setup -4.06 ns). Metal4 and
+# Metal5 therefore keep all their capacity, and Metal2 keeps 60%, which left 159
+# detours (-2.31 ns). The corridor keeps all of Metal3 and Metal5, where the hit
+# bus runs across the block on its pin layers.
+set_global_routing_layer_adjustment Metal2 0.4
+set_global_routing_layer_adjustment Metal4 0.0
+foreach {layer adjustment} {Metal3 0.4} {
   set_global_routing_region_adjustment [list $die_left $die_bottom $die_right $bottom_um] \
     -layer $layer -adjustment $adjustment
   set_global_routing_region_adjustment [list $die_left $top_um $die_right $die_top] \
@@ -135,12 +139,51 @@ dict for {name net} $hit_nets {
 }
 puts "route: $leaving of [dict size $hit_nets] hit bus nets leave the corridor"
 
+# Count the nets that detour
+# A net whose guides reach more than 200 um beyond the box of its pins has been
+# pushed around a blockage or a crowded region.
+proc box_span {boxes} {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lappend xs [$box xMin] [$box xMax]
+    lappend ys [$box yMin] [$box yMax]
+  }
+  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+set detours 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set guides [$net getGuides]
+  if {[llength $guides] == 0} continue
+  set pin_boxes {}
+  foreach iterm [$net getITerms] {
+    lappend pin_boxes [[$iterm getInst] getBBox]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pin_boxes [$bterm getBBox]
+  }
+  set guide_boxes {}
+  foreach guide $guides {
+    lappend guide_boxes [$guide getBox]
+  }
+  if {[box_span $guide_boxes] - [box_span $pin_boxes] > [ord::microns_to_dbu 200]} {
+    incr detours
+  }
+}
+puts "route: $detours nets detour more than 200 um"
+
 # Repair with global route parasitics
 estimate_parasitics -global_routing
 report_slack "after global route"
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Repair the slew and load of the hold buffers
+# A delay cell placed at the root of a long net drove 0.67 pF with a 4 ns slew.
+repair_design -verbose
 
 # Legalize and reroute the changed nets
 global_route -start_incremental

@@ -157,6 +157,28 @@ proc stitch_scan_chains {chain_count chain_file} {
   }
   lappend chains [list lite_clk $chain]
 
+  # End every chain on a register with a synchronous reset
+  # scan_out is then known once the block leaves reset. Only registers that are
+  # not part of a synchroniser are moved.
+  set ended {}
+  foreach entry $chains {
+    lassign $entry clock insts
+    set last -1
+    for {set position [expr {[llength $insts] - 1}]} {$position >= 0} {incr position -1} {
+      set name [[lindex $insts $position] getName]
+      if {[string match {*$_SDFF*} $name] && ![string match *sync_* $name]} {
+        set last $position
+        break
+      }
+    }
+    if {$last < 0} {
+      error "scan: no register with a reset on the $clock chain"
+    }
+    set inst [lindex $insts $last]
+    lappend ended [list $clock [concat [lreplace $insts $last $last] [list $inst]]]
+  }
+  set chains $ended
+
   # Connect the scan enable, data and ports
   set scan_enable [[$block findBTerm scan_en] getNet]
   set report [open $chain_file w]

@@ -68,6 +68,18 @@ proc slice_insts {members key} {
   return $insts
 }
 
+# Count the rows of a slice with its logic bands
+# A deep tier is cut into chunks of SLICE_CHUNK registers with SLICE_CHUNK_GAP
+# rows of logic after each. Without them, the log pipeline's registers formed a
+# solid block 40 rows deep, its logic had to sit outside, and global routing sent
+# the wires in and out of the block around half the die.
+proc slice_rows {registers} {
+  if {$registers == 0} {
+    return 0
+  }
+  return [expr {$registers + $::env(SLICE_CHUNK_GAP) * (($registers - 1) / $::env(SLICE_CHUNK))}]
+}
+
 # Snap a position to the site or row grid
 proc snap_x {x} {
   return [expr {0.48 * round($x / 0.48)}]
@@ -129,7 +141,7 @@ foreach macro [$block getInsts] {
         dict set depth $tier $band 0
       }
       for {set bit 0} {$bit < $bits} {incr bit} {
-        set rows [llength [slice_insts $members [list $lane $kind $bit $tier]]]
+        set rows [slice_rows [llength [slice_insts $members [list $lane $kind $bit $tier]]]]
         set band [expr {$bit % $bands}]
         if {$rows > [dict get $depth $tier $band]} {
           dict set depth $tier $band $rows
@@ -169,39 +181,47 @@ foreach macro [$block getInsts] {
         incr offset $gap_rows
 
         set insts [slice_insts $members [list $lane $kind $bit $tier]]
-        if {[llength $insts] == 0} continue
-        set near [expr {$start + $direction * $tier_offset * $row_height}]
-        set far [expr {$near + $direction * [llength $insts] * $row_height}]
-        set bottom [expr {min($near, $far)}]
-        set top [expr {max($near, $far)}]
-        if {$top > $corridor_bottom && $bottom < $corridor_top} {
-          error "slices: lane $lane $kind bit $bit reaches into the hit corridor"
-        }
-
-        # Block the column until the fence is made
-        set name "slice_${kind}_${lane}_${bit}_${tier}"
-        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
-          [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
-        lappend slice_fences [list $name [list $left $bottom $right $top] $insts $blockage]
-        puts $plan [format "slice %s %d %s %d %.2f %.2f %.2f %.2f" $name $lane $kind $bit $left $bottom $right $top]
-
-        # Stack the registers one to a row, centred in the column
-        set row 0
-        foreach inst $insts {
-          set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
-          set x [expr {$left + 0.48 * floor(($right - $left - $width) / 0.96)}]
-          set y [expr {$near + $direction * $row * $row_height - ($direction < 0 ? $row_height : 0)}]
-          set y_dbu [ord::microns_to_dbu $y]
-          foreach candidate [$block getRows] {
-            if {[[$candidate getBBox] yMin] == $y_dbu} {
-              $inst setOrient [$candidate getOrient]
-            }
+        set chunk_size $::env(SLICE_CHUNK)
+        set chunk_count [expr {([llength $insts] + $chunk_size - 1) / $chunk_size}]
+        for {set chunk 0} {$chunk < $chunk_count} {incr chunk} {
+          set chunk_insts [lrange $insts [expr {$chunk * $chunk_size}] [expr {($chunk + 1) * $chunk_size - 1}]]
+          set chunk_offset [expr {$tier_offset + $chunk * ($chunk_size + $::env(SLICE_CHUNK_GAP))}]
+          set near [expr {$start + $direction * $chunk_offset * $row_height}]
+          set far [expr {$near + $direction * [llength $chunk_insts] * $row_height}]
+          set bottom [expr {min($near, $far)}]
+          set top [expr {max($near, $far)}]
+          if {$top > $corridor_bottom && $bottom < $corridor_top} {
+            error "slices: lane $lane $kind bit $bit reaches into the hit corridor"
           }
-          $inst setLocation [ord::microns_to_dbu $x] $y_dbu
-          $inst setPlacementStatus FIRM
-          puts $plan "  [$inst getName]"
-          incr register_count
-          incr row
+
+          # Block the column until the fence is made
+          set name "slice_${kind}_${lane}_${bit}_${tier}"
+          if {$chunk_count > 1} {
+            append name "_$chunk"
+          }
+          set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+            [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]]
+          lappend slice_fences [list $name [list $left $bottom $right $top] $chunk_insts $blockage]
+          puts $plan [format "slice %s %d %s %d %.2f %.2f %.2f %.2f" $name $lane $kind $bit $left $bottom $right $top]
+
+          # Stack the registers one to a row, centred in the column
+          set row 0
+          foreach inst $chunk_insts {
+            set width [ord::dbu_to_microns [[$inst getMaster] getWidth]]
+            set x [expr {$left + 0.48 * floor(($right - $left - $width) / 0.96)}]
+            set y [expr {$near + $direction * $row * $row_height - ($direction < 0 ? $row_height : 0)}]
+            set y_dbu [ord::microns_to_dbu $y]
+            foreach candidate [$block getRows] {
+              if {[[$candidate getBBox] yMin] == $y_dbu} {
+                $inst setOrient [$candidate getOrient]
+              }
+            }
+            $inst setLocation [ord::microns_to_dbu $x] $y_dbu
+            $inst setPlacementStatus FIRM
+            puts $plan "  [$inst getName]"
+            incr register_count
+            incr row
+          }
         }
       }
     }
