@@ -157,25 +157,126 @@ proc stitch_scan_chains {chain_count chain_file} {
   }
   lappend chains [list lite_clk $chain]
 
-  # End every chain on a register with a synchronous reset
-  # scan_out is then known once the block leaves reset. Only registers that are
-  # not part of a synchroniser are moved.
-  set ended {}
+  # Find the reset nets
+  # They are the outputs of each reset synchroniser's last register and the
+  # buffers and inverters behind them.
+  set reset_nets {}
+  foreach inst [$block getInsts] {
+    set output [$inst findITerm Q]
+    if {$output ne "NULL" && [string match {*reset_sync.rst$*} [$inst getName]]} {
+      dict set reset_nets [[$output getNet] getName] 1
+    }
+  }
+  set pending [dict keys $reset_nets]
+  while {[llength $pending] > 0} {
+    set net [$block findNet [lindex $pending 0]]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match {sg13g2_buf_*} [[$inst getMaster] getName]] && \
+          ![string match {sg13g2_inv_*} [[$inst getMaster] getName]]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL" && ![dict exists $reset_nets [$output getName]]} {
+        dict set reset_nets [$output getName] 1
+        lappend pending [$output getName]
+      }
+    }
+  }
+  if {[dict size $reset_nets] == 0} {
+    error "scan: no reset synchroniser found"
+  }
+
+  # Find the registers that the reset sets
+  # Their data input comes from a gate that the reset controls, and their clock
+  # passes no clock gate, which may stay closed in reset.
+  set gates {sg13g2_and* sg13g2_nand* sg13g2_or* sg13g2_nor* sg13g2_a21oi* sg13g2_o21ai* sg13g2_a21o_* sg13g2_o21a_*}
+  set reset_set {}
   foreach entry $chains {
-    lassign $entry clock insts
-    set last -1
-    for {set position [expr {[llength $insts] - 1}]} {$position >= 0} {incr position -1} {
-      set name [[lindex $insts $position] getName]
-      if {[string match {*$_SDFF*} $name] && ![string match *sync_* $name]} {
-        set last $position
+    foreach inst [lindex $entry 1] {
+      if {[string match *sync_* [$inst getName]]} continue
+      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+      set gated 0
+      while {$driver ne "NULL"} {
+        set clock_cell [$driver getInst]
+        if {[string match sg13g2_slgcp_* [[$clock_cell getMaster] getName]]} {
+          set gated 1
+          break
+        }
+        set input [$clock_cell findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+        set driver [[$input getNet] getFirstOutput]
+      }
+      if {$gated} continue
+      set data_net [[$inst findITerm D] getNet]
+      if {$data_net eq "NULL" || [$data_net getFirstOutput] eq "NULL"} continue
+      set gate [[$data_net getFirstOutput] getInst]
+      set controlled 0
+      foreach pattern $gates {
+        if {[string match $pattern [[$gate getMaster] getName]]} {
+          set controlled 1
+        }
+      }
+      if {!$controlled} continue
+      foreach iterm [$gate getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [dict exists $reset_nets [[$iterm getNet] getName]]} {
+          dict set reset_set [$inst getName] 1
+        }
+      }
+    }
+  }
+  puts "scan: [dict size $reset_set] flip-flops set by the reset"
+
+  # End every chain on one of them
+  # scan_out is then known once the block leaves reset. A chain that holds none
+  # takes the nearest one from another chain of its clock.
+  set ends {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    set end ""
+    foreach inst [lreverse [lindex $chains $index 1]] {
+      if {[dict exists $reset_set [$inst getName]]} {
+        set end $inst
         break
       }
     }
-    if {$last < 0} {
-      error "scan: no register with a reset on the $clock chain"
+    lappend ends $end
+  }
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    if {[lindex $ends $index] ne ""} continue
+    lassign [lindex $chains $index] clock insts
+    lassign [[lindex $insts end] getLocation] last_x last_y
+    set best ""
+    set best_distance inf
+    for {set other 0} {$other < [llength $chains]} {incr other} {
+      if {$other == $index || [lindex $chains $other 0] ne $clock} continue
+      foreach inst [lindex $chains $other 1] {
+        if {![dict exists $reset_set [$inst getName]] || $inst eq [lindex $ends $other]} continue
+        lassign [$inst getLocation] x y
+        set distance [expr {abs($x - $last_x) + abs($y - $last_y)}]
+        if {$distance < $best_distance} {
+          set best $inst
+          set best_distance $distance
+          set best_chain $other
+        }
+      }
     }
-    set inst [lindex $insts $last]
-    lappend ended [list $clock [concat [lreplace $insts $last $last] [list $inst]]]
+    if {$best eq ""} {
+      error "scan: no register set by the reset for chain $index ($clock)"
+    }
+    set donor [lindex $chains $best_chain 1]
+    set position [lsearch -exact $donor $best]
+    lset chains $best_chain 1 [lreplace $donor $position $position]
+    lset chains $index 1 [concat $insts [list $best]]
+    lset ends $index $best
+    puts [format "scan: chain %d ends on %s, taken from chain %d %.0f um away" $index [$best getName] \
+      $best_chain [ord::dbu_to_microns $best_distance]]
+  }
+  set ended {}
+  for {set index 0} {$index < [llength $chains]} {incr index} {
+    lassign [lindex $chains $index] clock insts
+    set end [lindex $ends $index]
+    set position [lsearch -exact $insts $end]
+    lappend ended [list $clock [concat [lreplace $insts $position $position] [list $end]]]
   }
   set chains $ended
 
