@@ -40,3 +40,12 @@ from = ["rst_n", "lite_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each into the two-stage synchroniser of its own clock"
 
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdata[29]", "m_axis_tdata[30]", "m_axis_tdata[31]", "s_axil_bresp", "s_axil_rresp"]
+reason = "bits 31:29 of a result word are 0 by its format, and every AXI4-Lite response is OKAY"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb"]
+reason = "registers are whole 32-bit words on word addresses, none holds more than 24 bits, and byte strobes are ignored"
