@@ -19,8 +19,8 @@ Supply pins       TopMetal1 straps, north to south, 4 um wide at a 68.4 um pitch
 ================= ==========================================================
 
 The outline follows from 53% starting utilisation of the cells as they enter
-placement, scan flip-flops included, and of the five SRAMs, over the core. It will be
-fixed at RTL freeze, which has not been declared yet.
+placement, scan flip-flops included, and of the five SRAMs, over the core. It is
+fixed since the RTL freeze at commit a0ccd9f.
 
 ================ ======== =================================================
 Interface        Edge     Notes

@@ -256,9 +256,10 @@ and 1,017 cycles with a 416-entry list. The README lists the measured figures.
 Floorplan
 ---------
 
-The outline is fixed at RTL freeze. It follows from 53% utilization of the cells
-as they enter placement, each flip-flop counted as its scan twin, and of the five
-SRAMs, over the core.
+The RTL was frozen at commit a0ccd9f, and the outline with it. From then on an
+RTL change needs a reason from a report, a review or a failing test. The outline
+follows from 53% utilization of the cells as they enter placement, each flip-flop
+counted as its scan twin, and of the five SRAMs, over the core.
 
 ================= ==========================================================
 Item              Value

@@ -19,7 +19,7 @@ ECO_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS RCX_RULES
 FINAL_SETTINGS = FILL_CELLS GDS_FILES ADDITIONAL_LEFS KLAYOUT_TECH_FILE RCX_RULES
 VIEWS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES
 
-.PHONY: cts route eco final views power-sources
+.PHONY: cts route eco final views power-sources routed-picture
 
 $(STAGE_DIR)/cts.inputs: $(PLACED_DB) FORCE
 	$(call fingerprint,$(PLACED_DB) constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl,$(CTS_SETTINGS))
@@ -83,3 +83,7 @@ CHIP_STRAP_PITCH ?= 100
 power-sources: $(STAGE_DIR)/3_pdn.odb
 	CHIP_STRAP_PITCH=$(CHIP_STRAP_PITCH) POWER_SOURCES=signoff/penwortham_pid.power.toml \
 	  $(OPENROAD) -log $(STAGE_DIR)/power_sources.log $(SCRIPTS)/power_sources.tcl
+
+# Picture of the routed layout
+routed-picture: $(STAGE_DIR)/8_final.gds
+	$(PYTHON_EXE) $(SCRIPTS)/routed_picture.py $(STAGE_DIR)/8_final.gds $(STAGE_DIR)/routed.png

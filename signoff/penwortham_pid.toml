@@ -2,6 +2,9 @@ include = ["signoff/penwortham_pid.limits.toml", "signoff/penwortham_pid.power.t
 design = "design.json"
 related_clocks = [["clk", "lite_clk"]]
 
+# The kit's decks take over two hours on the full GDS
+patience = 3
+
 # Stage folder of the layout, for runs outside the default build
 [vars]
 stage = "build/lanes2"
