@@ -11,18 +11,18 @@ table.
 Route 1
 -------
 
-================================== ================= ===================
-Figure                             Slow corner       Fast corner
-================================== ================= ===================
-Setup after the tree and repair    -0.32 ns          2.46 ns
-Hold after the tree and repair     0.05 ns           0.05 ns
-Setup at global route              -3.86 ns          1.89 ns
+================================== ============================ ============
+Figure                             Slow corner                  Fast corner
+================================== ============================ ============
+Setup after the tree and repair    -0.32 ns                     2.46 ns
+Hold after the tree and repair     0.05 ns                      0.05 ns
+Setup at global route              -3.86 ns                     1.89 ns
 Setup after repair at global route -3.67 ns (TNS -1,457)
-Setup after detailed route         -4.81 ns (TNS -2,701) 2.19 ns
-Hold after detailed route          -0.34 ns          -0.21 ns
-Routing violations, antennas       0, 0 after two antenna rounds
+Setup after detailed route         -4.81 ns (TNS -2,701)        2.19 ns
+Hold after detailed route          -0.34 ns                     -0.21 ns
+Routing violations, antennas       0, 0 after two rounds
 Stage time                         tree 10 min, routing 188 min
-================================== ================= ===================
+================================== ============================ ============
 
 The worst routed path ran through a two-pin net of 0.64 pF, from a gate at
 x = 1,247 um to a log-pipeline register of lane 0 at x = 1,415 um::
@@ -83,14 +83,16 @@ slew and load after hold repair, and the clock-tree buffers get net names of the
 own (e30c63c). On the tree of that placement (*route 2*, stopped after global
 route), the global-route capacity settings were compared in sessions of their own:
 
-======================================== ======= ============ ==========
-Metal2, Metal3 outside corridor, Metal4,  Detours Slow setup   Slow TNS
-Metal5 outside corridor
-======================================== ======= ============ ==========
-0.65, 0.5, 0.15, 0.15 (route 1's)         224     -4.06 ns     -516 ns
-0.4, 0.4, 0, 0                            159     -2.31 ns     -330 ns
-0.3 on every layer                        n/a     stopped after 24 rounds of overflow removal
-======================================== ======= ============ ==========
+================================ ======== =========== =========
+Metal2, Metal3, Metal4, Metal5   Detours  Slow setup  Slow TNS
+================================ ======== =========== =========
+0.65, 0.5, 0.15, 0.15 (route 1)  224      -4.06 ns    -516 ns
+0.4, 0.4, 0, 0                   159      -2.31 ns    -330 ns
+0.3 on every layer               n/a      stopped     n/a
+================================ ======== =========== =========
+
+Metal3 and Metal5 keep their full capacity in the corridor in the first two settings. The
+third setting was stopped after 24 rounds of overflow removal.
 
 Route 2 itself, with route 1's capacity settings, gave 237 detours and -4.25 ns at
 global route. A channel of 160 um between the west edge and the track table, with
@@ -105,16 +107,56 @@ Route 3
 
 Route 3 is the flow of e30c63c on the RTL with the list limit of 399 (a0ccd9f).
 
-================================== ================= ===================
-Figure                             Slow corner       Fast corner
-================================== ================= ===================
-Setup after the tree and repair    -0.31 ns (TNS -5.5) 2.22 ns
-Setup at global route              -3.90 ns (TNS -263) 2.56 ns
+================================== ====================== ============
+Figure                             Slow corner            Fast corner
+================================== ====================== ============
+Setup after the tree and repair    -0.31 ns (TNS -5.5)    2.22 ns
+Setup at global route              -3.90 ns (TNS -263)    2.56 ns
 Detoured nets at global route      109
-Setup after repair at global route -1.74 ns (TNS -63) 2.56 ns
-Hold after repair at global route  0.06 ns           0.05 ns
-================================== ================= ===================
+Setup after repair at global route -1.74 ns (TNS -63)     2.56 ns
+Hold after repair at global route  0.06 ns                0.05 ns
+================================== ====================== ============
 
 The worst path at global route runs from lane 1's ``stream_ptr`` to the list SRAM's
 ``A_MEN`` through two gates that drive 0.16 and 0.19 pF, and the SRAM is clocked
-0.95 ns before the register that launches it.
+0.95 ns before the register that launches it. The remaining detours all go around
+the east end of the track table, between the loader below it and the north half
+(``track_accepted`` alone is 24 of them). The detours inside the slices are gone.
+
+Detailed routing ended with no violation, and two antenna rounds left none. The
+ECO stage was left out again for lack of time, and the final stage ran on the
+routed database. Sign-off ran every check but DRC and the record
+(``runs/route3-signoff.txt``):
+
+================================== ==================== ================ ===============
+Figure                             Slow                 Typical          Fast
+================================== ==================== ================ ===============
+Setup with 5% OCV                  -2.41 ns (347)       0.89 ns          2.47 ns
+Hold                               -0.007 ns (3)        -0.008 ns (2)    -0.036 ns
+Shift mode setup, hold             22.76 ns, -0.012 ns                   hold -0.038 ns
+Clock skew, port skew              0.55 ns, 0.29 ns
+Clock slew                                              281 ps (3 pins)
+================================== ==================== ================ ===============
+
+Routing, antennas, the grid, LVS, power (87.1 mW), IR drop (0.094%, fed only at the
+chip's assumed TopMetal2 crossings), structure and crossings passed. The worst
+setup path runs from ``u_sequencer.pass_start`` into lane 0's ``flip_pipe_valid``.
+``measure.tcl`` gives 0.57 ns of skew over 7,048 ``clk`` registers at the slow
+corner (2.71 to 3.27 ns), 0.07 ns over the 111 ``lite_clk`` registers, and 46.9% of
+the core outside the SRAMs in standard cells (60,899 cells). The scan shift
+simulation passed all eight chains on the final netlist, and the four-state check
+failed on ``scan_out[0]`` and ``scan_out[4]``, as the chains of this placement end
+on registers whose clear comes from data (fixed in faac673).
+
+================================== ============ ============
+Figure                             Final 1      Route 3
+================================== ============ ============
+Detours at global route            374          109
+Slow setup, sign-off               -5.76 ns     -2.41 ns
+Failing setup endpoints            2,620        347
+Slow hold, sign-off                -0.34 ns     -0.007 ns
+Pins over slew, load (slow)        162, 69      42, 20
+Clock skew, port skew (slow)       0.98, 0.72   0.55, 0.29 ns
+Wire length                        4.27 m       3.82 m
+Routing time                       188 min      202 min     
+================================== ============ ============

@@ -20,15 +20,15 @@ trial-place 5      uncommitted  placed           -1.48      -16.34         n/a  
 trial-place 6      1f7332b      placed           -0.02      -0.04          -0.66     n/a      n/a   55,364 cells, 55%
 cts 1              uncommitted  clock tree       -0.56      -6.83          0.05      n/a      n/a   after setup and hold repair
 route 1            1c6b5df      detailed route   -4.81      -2,701.32      -0.34     0        0     374 detours at global route
-final 1            1c6b5df+     GDS, sign-off    -5.76      see record     -0.34     0        0     62,159 cells, 60.0%
-route 2            e30c63c+     global route     -4.25      -579.30        -0.30     0        n/a   237 detours, stopped
-route 3            e30c63c      detailed route   see record see record     see record 0       0     109 detours at global route
+final 1            1c6b5df+     GDS, sign-off    -5.76      -3,981         -0.34     0        0     62,159 cells, 60.0%
+route 2            uncommitted  global route     -4.25      -579.30        -0.30     0        n/a   237 detours, stopped
+route 3            e30c63c      GDS, sign-off    -2.41      -157.7         -0.036    0        0     60,899 cells, 109 detours
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``. Final 1 is the
 final stage run on route 1 without the ECO stage, after renaming 18 clock-tree
-nets that shared a cell's name, and its WNS and hold come from sign-off with 5%
-OCV. Route 2 ran the floorplan of e30c63c with route 1's capacity settings.
+nets that shared a cell's name. Route 3 was finished the same way, without the
+ECO stage. The WNS, TNS and hold of both come from sign-off with 5% OCV. Route 2 ran the floorplan of e30c63c with route 1's capacity settings.
 
 Run cts 1 applied the clock-tree stage, then still under development, to a placement
 from before run 6; its figures show only that the tree and hold repair run.

@@ -10,7 +10,7 @@ patience = 3
 stage = "build/lanes2"
 
 [files]
-synth = "build/lanes2/synth.v"
+synth = "$stage/synth.v"
 odb = "$stage/8_final.odb"
 gds = "$stage/8_final.gds"
 

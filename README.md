@@ -4,7 +4,7 @@
 
 ![Routed layout](runs/routed.png)
 
-The design is **not signed off**. Two layouts have reached GDS. The first (route 1, final 1) ran every sign-off check in both modes. DRC, LVS, routing, antennas, the grid, IR drop and power passed, while setup at the slow corner, slew and load, clock skew and port skew failed. The second (route 3) routes the frozen RTL on the revised floorplan. `signoff/pending` lists what is open, with its cause.
+The design is **not signed off**. Two layouts have reached GDS. The first (final 1) ran every sign-off check in both modes: DRC, LVS, routing, antennas, the grid, IR drop and power passed, while setup, hold, slew and load, clock slew and port skew failed. The second (route 3, pictured) routes the frozen RTL on the revised floorplan and has run every check but DRC. It misses slow setup by 2.41 ns, hold by up to 38 ps, slew and load on 62 pins and clock slew on 3 pins. `signoff/pending` lists what is open, with its cause.
 
 ## Outline and RTL freeze
 
@@ -21,33 +21,34 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup with 5% OCV | slack >= 0 at 115 MHz (`clk` 8.6957 ns, `lite_clk` 17.3913 ns), every mode and corner | slow -5.76 ns (2,620 endpoints), typical -0.18 ns, fast 2.15 ns; shift mode 24.4 ns at slow | final 1, 1c6b5df |
-| | | route 3 at global route: slow -1.74 ns after repair (TNS -63 ns, GRT parasitics, an estimate) | route 3, e30c63c |
-| Hold | slack >= 0 | slow -0.34 ns, typical -0.24 ns, fast -0.20 ns (25 endpoints at slow) | final 1, 1c6b5df |
-| Clock skew at port registers | at most 0.5 ns | 0.72 ns at slow (14 of 7,048 port registers over) | final 1, 1c6b5df |
-| Clock slew | at most 150 ps at typical | 389 ps on 2 clock pins | final 1, 1c6b5df |
-| Slew and load | within the Liberty limits | 162 pins over the slew limit, 69 over the load limit, at slow | final 1, 1c6b5df |
-| Routing, antennas | clean | 0 router violations, 0 antenna violations | final 1, 1c6b5df |
-| DRC (kit's decks), LVS | clean | 0 DRC violations (density not checked by the command), LVS clean with the SRAMs as black boxes | final 1, 1c6b5df |
-| Static IR drop | within 3% per rail | 0.10% (1.2 mV), grid fed over all TopMetal1 pins | final 1, 1c6b5df |
-| Power | reported | 89.0 mW on the workload at the typical corner | final 1, 1c6b5df |
+| Clock, setup with 5% OCV | slack >= 0 at 115 MHz (`clk` 8.6957 ns, `lite_clk` 17.3913 ns), every mode and corner | slow -2.41 ns (347 endpoints), typical 0.89 ns, fast 2.47 ns; shift mode 22.76 ns at slow | route 3, e30c63c |
+| Hold | slack >= 0 | slow -0.007 ns, typical -0.008 ns, fast -0.036 ns; shift mode -0.038 ns at fast | route 3, e30c63c |
+| Clock skew at port registers | at most 0.5 ns | 0.29 ns at slow | route 3, e30c63c |
+| Clock skew and insertion delay | reported | `clk` 2.71 to 3.27 ns at slow (skew 0.57 ns), `lite_clk` 3.42 to 3.49 ns | `measure.tcl`, route 3 |
+| Clock slew | at most 150 ps at typical | 281 ps on 3 clock pins | route 3, e30c63c |
+| Slew and load | within the Liberty limits | 42 pins over the slew limit and 20 over the load limit at slow | route 3, e30c63c |
+| Routing, antennas | clean | 0 router violations, 0 antenna violations | route 3, e30c63c |
+| DRC (kit's decks), LVS | clean | DRC 0 violations on final 1 (density not checked by the command), not run on route 3; LVS clean on both, with the SRAMs as black boxes | final 1, 1c6b5df; route 3, e30c63c |
+| Static IR drop | within 3% per rail | 0.094% (1.1 mV), fed only where the chip's TopMetal2 straps are assumed to cross (every 100 um) | route 3, e30c63c |
+| Power | reported | 87.1 mW on the workload at the typical corner | route 3, e30c63c |
 | Longest pass, full event | at most 1,000 cycles | 584 cycles | bench `test=workload`, a0ccd9f |
 | Longest pass of any event without errors | at most 1,000 cycles | 999 cycles (lane mix at the 399-entry limit) | bench `test=lanemix`, a0ccd9f |
 | Event (loading, six passes, results) | at most 7,590 cycles (66 us) | 5,129 cycles | bench `test=workload`, a0ccd9f |
 | Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, a0ccd9f |
-| Size | about 32,000 cells (estimate), at most 64,000 | 42,465 logic cells without buffers and ties, 7,159 flip-flops, LANES = 2; 62,159 placed cells after routing | sign-off `size`, final 1 |
-| Utilization and outline | 53% at the start, width over height 1.5 | 53.04% at the start; 47.8% of the core outside the SRAMs after routing | floorplan check and `measure.tcl`, route 3 and final 1 |
+| Size | about 32,000 cells (estimate), at most 64,000 | 42,465 logic cells without buffers and ties, 7,159 flip-flops, LANES = 2; 60,899 cells after routing | sign-off `size`, route 3 |
+| Utilization and outline | 53% at the start, width over height 1.5 | 53.04% at the start; 46.9% of the core outside the SRAMs after routing | floorplan check and `measure.tcl`, route 3 |
 | Coverage | 90% of lines and branches | 99.8% lines, 99.6% branches | `signoff --only coverage`, 23de6da |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | `signoff --only mutants`, 23de6da |
 
-Figures from the bench come from the RTL with the kit's SRAM models. Figures at global route use the global router's parasitics, so they are estimates. Final 1 is the first pass: route 1 of 1c6b5df, the final stage without the ECO stage, and 18 clock-tree nets renamed by hand in a copy of its database, since they shared a cell's name (fixed in e30c63c). Its bench figures predate the list limit of 399. The runs table and the records are in `runs/`.
+Figures from the bench come from the RTL with the kit's SRAM models. Final 1 is the first pass: route 1 of 1c6b5df, the final stage without the ECO stage, and 18 clock-tree nets renamed by hand in a copy of its database, since they shared a cell's name (fixed in e30c63c). Route 3 is the flow of e30c63c on the RTL of a0ccd9f, also finished without the ECO stage. Its gate-level simulation and equivalence were run against its own synthesised netlist in a run of their own (`runs/route3-equiv.txt`). The runs table and the records are in `runs/`.
 
 ## Open
 
-- Setup at the slow corner. Route 1 lost 3.5 ns between the tree and global routing, because 374 nets detoured around the track table and in and out of the log pipeline's slice tier. Route 3 has the track table at the west edge, logic rows inside the deep tiers and more global-route capacity, and reached -1.74 ns at global route. Its remaining detours go around the east end of the track table, between the loader and the north half, and the long nets from the lanes to their list SRAMs set the worst paths.
-- Clock skew of about 1 ns after routing at slow (0.59 ns before routing), and port skew above 0.5 ns.
+- Setup at the slow corner. Route 1 lost 3.5 ns between the tree and global routing, because 374 nets detoured around the track table and in and out of the log pipeline's slice tier. Route 3 has the track table at the west edge, logic rows inside the deep tiers and more global-route capacity, and misses by 2.41 ns. Its remaining detours go around the east end of the track table, between the loader and the north half, and its worst paths run from `pass_start` into the lanes and from the lanes to their list SRAMs, which are clocked about 0.6 ns before the mean of their registers, as the plan sets out for the read paths.
+- Hold misses of up to 38 ps, and slew and load on the long nets of the same paths. The ECO stage, which repairs these on the routed database, has not yet run.
+- Clock slew of up to 281 ps at the typical corner on 3 clock pins of lane 1's update registers.
 - Route 3's netlist has chains that end on registers whose clear comes from data, so the four-state check sees `scan_out[0]` and `scan_out[4]` unknown after reset. The stitching of faac673 fixes this and passes on its placement, but it has not been through a layout run.
-- The ECO stage has not yet run on a routed database, and `make signoff` has not yet run from a clean checkout.
+- `make signoff` has not yet run from a clean checkout.
 - DRC has not been run on route 3, and `runs/signoff.csv` has not been written by a whole run with `--record`.
 
 Known weaknesses:
