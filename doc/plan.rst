@@ -305,6 +305,14 @@ the block's supply pins. Metal5 straps 2 um wide at a 15 um pitch cross each SRA
 Metal4 supply pins and join them to TopMetal1. Metal5 stays free for signals
 elsewhere, and TopMetal2 is left to the chip.
 
+The block draws about 87 mW on the workload at the typical corner. With the grid
+fed only where the chip's TopMetal2 straps cross the pins, one pair every 100 um,
+its static drop is 0.094% (1.1 mV), far inside the 3% that the chip and the block
+share. The current of a Metal1 rail travels at most half the strap pitch, so the
+pitch could widen several times before the drop matters. A wider pitch would
+also free the Metal2 to Metal5 tracks that the via stacks under each strap take,
+but no run has measured that yet, so the pitch stays at 68.4 um.
+
 Clocks and resets
 -----------------
 
