@@ -23,6 +23,13 @@ set_timing_derate -late 1.05 -net_delay
 # Functional operation never bypasses the reset synchronisers, so test_mode is held at 0.
 set_case_analysis 0 [get_ports test_mode]
 
+# Functional operation never shifts, so sign-off's func mode holds scan_en at 0 too.
+# The flow leaves it free, so that placement, the tree and the repairs also time and
+# repair the shift paths through the scan inputs, which shift mode judges.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

@@ -53,6 +53,16 @@ proc join_slices {} {
   puts "slices: $joined new cells joined their slice"
 }
 
+proc report_slack_eco {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "eco: %s, %s setup %.3f ns (TNS %.3f), hold %.3f ns" $label $corner \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+  }
+}
+
 proc violations {} {
   set count 0
   foreach corner {slow fast} {
@@ -68,13 +78,20 @@ proc violations {} {
 }
 
 # Read the routed parasitics
-# Sign-off's own extraction is used where it is newer than the routed database,
-# and the route stage's otherwise.
-set signoff_dir build/signoff/$::env(DESIGN_NAME)/parasitics
-set slow_spef [lindex [glob -nocomplain $signoff_dir/*slow*.spef] 0]
-set fast_spef [lindex [glob -nocomplain $signoff_dir/*fast*.spef] 0]
-set route_time [file mtime $stage_dir/6_route.odb]
-if {$slow_spef ne "" && $fast_spef ne "" && [file mtime $slow_spef] > $route_time} {
+# SIGNOFF_PARASITICS names the parasitics folder of a sign-off run on this same
+# routed database (its own --out); its extraction is then read for each corner.
+# Otherwise the route stage's extraction stands for both corners. A folder that is
+# named but lacks either corner's SPEF stops the stage.
+set signoff_dir ""
+if {[info exists ::env(SIGNOFF_PARASITICS)]} {
+  set signoff_dir $::env(SIGNOFF_PARASITICS)
+}
+if {$signoff_dir ne ""} {
+  set slow_spef [lindex [glob -nocomplain $signoff_dir/slow*.spef] 0]
+  set fast_spef [lindex [glob -nocomplain $signoff_dir/fast*.spef] 0]
+  if {$slow_spef eq "" || $fast_spef eq ""} {
+    error "eco: no slow and fast SPEF in $signoff_dir"
+  }
   set spef_files [list slow $slow_spef fast $fast_spef]
 } else {
   set spef_files [list slow $stage_dir/6_route.spef fast $stage_dir/6_route.spef]
@@ -114,6 +131,11 @@ dict for {corner file} $spef_files {
 }
 global_route -start_incremental
 
+# Repair slew and load first
+# A weak gate left on a long routed net (a nand4_1 into 124 fF, 1.9 ns on route 3's
+# worst path) is mended by buffering, which timing repair alone does not try first.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
 # Repair with sizing and new buffers only
 # Pin swaps, cloning and buffer removal would rewire nets that the router has
 # finished, so they are left out.
@@ -121,6 +143,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+# Hold buffers at the root of a long net can break the slew limit again
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+report_slack_eco "after repair"
 
 # Find the new and resized cells
 set changed {}
