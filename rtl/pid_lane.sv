@@ -70,11 +70,15 @@ module pid_lane #(
   logic [TRACKS-1:0] walk_lowest;
   logic [4:0]   walk_index;
   logic         walk_found;
-  logic [TRACKS-1:0] select_onehot;
+  logic [TRACKS-1:0] present_lowest;
+  logic [TRACKS-1:0] pending_lowest;
   logic         select_accepted;
   logic [9:0]   select_end;
   logic [9:0]   select_stop;
   logic [2:0]   select_hyp;
+  logic         flip_select_accepted;
+  logic [9:0]   flip_select_end;
+  logic [9:0]   flip_select_stop;
   logic [9:0]   list_position;
 
   logic         candidate_valid;
@@ -178,9 +182,13 @@ module pid_lane #(
   );
 
   // Pick the next present track
+  // The lowest set bit of each source is found before pass_start chooses between
+  // them, so that pass_start, which reaches every lane, enters after the carry chain.
   assign walk_source = pass_start ? present_local : walk_pending;
-  assign walk_lowest = walk_source & (~walk_source + 1'b1);
-  assign walk_found = (walk_source != '0);
+  assign present_lowest = present_local & (~present_local + 1'b1);
+  assign pending_lowest = walk_pending & (~walk_pending + 1'b1);
+  assign walk_lowest = pass_start ? present_lowest : pending_lowest;
+  assign walk_found = pass_start ? (present_local != '0) : (walk_pending != '0);
 
   always_comb begin
     walk_index = 5'd0;
@@ -191,25 +199,38 @@ module pid_lane #(
     end
   end
 
-  // Look up a track for the walk or for a flip
-  for (genvar i = 0; i < TRACKS; i++) begin : g_flip
-    assign flip_onehot[i] = (flip_track == 6'(LANE + LANES * i));
-  end
-
-  assign select_onehot = flip_start ? flip_onehot : walk_lowest;
-
+  // Look up the walk's track
   always_comb begin
     select_accepted = 1'b0;
     select_end = 10'd0;
     select_hyp = 3'd0;
     for (int i = 0; i < TRACKS; i++) begin
-      select_accepted = select_accepted | (select_onehot[i] & accepted_local[i]);
-      select_end = select_end | (select_onehot[i] ? end_local[i] : 10'd0);
-      select_hyp = select_hyp | (select_onehot[i] ? hyp_local[i] : 3'd0);
+      select_accepted = select_accepted | (walk_lowest[i] & accepted_local[i]);
+      select_end = select_end | (walk_lowest[i] ? end_local[i] : 10'd0);
+      select_hyp = select_hyp | (walk_lowest[i] ? hyp_local[i] : 3'd0);
     end
   end
 
   assign select_stop = (select_end < lane_count) ? select_end : lane_count;
+
+  // Look up the flip's track
+  // A look-up of its own, so that neither pass_start nor flip_start lies ahead
+  // of the track multiplexer. The walk's look-up is idle during a flip, because
+  // a flip starts only after every lane has drained.
+  for (genvar i = 0; i < TRACKS; i++) begin : g_flip
+    assign flip_onehot[i] = (flip_track == 6'(LANE + LANES * i));
+  end
+
+  always_comb begin
+    flip_select_accepted = 1'b0;
+    flip_select_end = 10'd0;
+    for (int i = 0; i < TRACKS; i++) begin
+      flip_select_accepted = flip_select_accepted | (flip_onehot[i] & accepted_local[i]);
+      flip_select_end = flip_select_end | (flip_onehot[i] ? end_local[i] : 10'd0);
+    end
+  end
+
+  assign flip_select_stop = (flip_select_end < lane_count) ? flip_select_end : lane_count;
 
   // Classify the candidate against the running list position
   assign candidate_full = candidate_accepted & (list_position < candidate_stop);
@@ -501,10 +522,10 @@ module pid_lane #(
 
   // Flip update reads, the first one in the cycle of flip_start
   assign flip_owned = (flip_onehot != '0);
-  assign flip_full = select_accepted & ({1'b0, flip_begin} < select_stop);
+  assign flip_full = flip_select_accepted & ({1'b0, flip_begin} < flip_select_stop);
   assign flip_issue = (flip_start & flip_owned) | flip_active;
   assign flip_read_addr = flip_start ? flip_begin : flip_ptr[8:0];
-  assign flip_last = flip_start ? ({1'b0, flip_begin} + 10'd1 == select_stop) : (flip_ptr + 10'd1 == flip_stop);
+  assign flip_last = flip_start ? ({1'b0, flip_begin} + 10'd1 == flip_select_stop) : (flip_ptr + 10'd1 == flip_stop);
 
   always_ff @(posedge gclk) begin
     if (rst) begin
@@ -519,7 +540,7 @@ module pid_lane #(
   always_ff @(posedge gclk) begin
     if (flip_start) begin
       flip_ptr <= {1'b0, flip_begin} + 10'd1;
-      flip_stop <= select_stop;
+      flip_stop <= flip_select_stop;
       flip_old_code <= flip_old;
       flip_new_code <= flip_new;
     end else if (flip_active) begin
