@@ -448,6 +448,25 @@ def case_corners():
                    and [flip[:3] for flip in forced.flips] == [(1, PION, PROTON)]
                    and forced.words[1][0] - r.words[1][0] == len(proton.entries)))
 
+    # Flip lane-0 track 32 on a list that runs from 150 to 158 behind track 0, so that bit 7 of its end is set
+    # and the end without that bit lies below the start
+    tracks = [empty_track() for _ in range(34)]
+    tracks[0] = make_track(rng, [position % 16 for position in range(150)], "pion")
+    tracks[32] = make_track(rng, list(range(16, 24)), "kaon", spread=0.1)
+    tracks[33] = make_track(rng, list(range(18, 24)), "kaon", spread=0.1)
+    update_event = Event(tracks, [background] * 24, 0, 2)
+    events.append(update_event)
+    update_begin = list_start(update_event, 32)
+    update_end = update_begin + len(tracks[32].entries)
+
+    # Run it again without the update of track 32, which must let lane-1 track 33 flip in pass 2
+    skipped = model.Engine(skipped_updates={32}).run(update_event.beats(), 0, 2)
+    checks.append(("update of track 32", lambda r: [flip[:3] for flip in r.flips] == [(32, PION, KAON)] and r.passes == 2
+                   and [flip[:3] for flip in skipped.flips] == [(32, PION, KAON), (33, PION, KAON)]
+                   and r.words[33] != skipped.words[33]
+                   and update_end == len(lane_lists(update_event)[0])
+                   and update_end & 128 and update_end & ~128 <= update_begin))
+
     def check(results):
         problems = []
         for (name, test), result in zip(checks, results):
@@ -707,9 +726,12 @@ CASES = [
      "with the threshold at -2^23, a flip to electron and back that each have a gain of about -4.6 million, "
      "so the track's result gain saturates at -2^23. Every muon yield of the muon track lies above its pion yield "
      "by a difference with bit 5 set, so 1/64 photon less on any of its muon alternatives would flip the "
-     "kaon instead. The last event flips lane-1 track 1 to proton on 8 hits whose backgrounds are chosen so that "
+     "kaon instead. The next event flips lane-1 track 1 to proton on 8 hits whose backgrounds are chosen so that "
      "each proton log input would round up by one LSB if bit 1 of its interpolation step were set, so a "
-     "stuck step bit in that log unit changes the reported gain by 8."),
+     "stuck step bit in that log unit changes the reported gain by 8. The last event flips lane-0 track 32 "
+     "to kaon at pass limit 2 from a list that runs from entry 150 to 158, so bit 7 of its list end is set "
+     "and the end without that bit lies below the start. Lane-1 track 33 shares six of its hits and flips "
+     "in pass 2 only if the update of track 32 is skipped."),
     ("malformed", case_malformed,
      "Malformed events, each followed by a good one: tlast on header 0, in the track table, in the "
      "backgrounds, in the lane-0 list and in the lane-1 list; three beats past the stated length; counts "

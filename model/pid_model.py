@@ -125,11 +125,14 @@ class EventResult:
 
 class Engine:
 
-    def __init__(self, lanes=LANES, forced_steps=None):
+    def __init__(self, lanes=LANES, forced_steps=None, skipped_updates=()):
         self.lanes = lanes
         # Bits ORed into the interpolation step of one lane's alternative log unit, keyed by (lane, slot).
         # They stand for a stuck step register, so that a case can be shown to reach it.
         self.forced_steps = forced_steps or {}
+        # Tracks whose flips leave the accumulators as they are. They stand for a fault in the flip's
+        # look-up of its list, so that a case can be shown to depend on the update.
+        self.skipped_updates = set(skipped_updates)
         self.accumulator = [0] * MAX_HITS
         self.lists = [[0] * MAX_LIST for _ in range(lanes)]
         self.table = [0] * MAX_TRACKS
@@ -273,7 +276,7 @@ class Engine:
                 if number == pass_limit:
                     self.coverage["last_flip_recorded"] += 1
                     break
-                if track in ranges:
+                if track in ranges and track not in self.skipped_updates:
                     self.apply(ranges[track], old, code)
 
         # Form the result words
