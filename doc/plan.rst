@@ -205,6 +205,10 @@ Evaluation pipeline, one contribution per cycle:
 
 A lane walks its present tracks in track order. An accepted list streams its
 contributions back to back. A track with an empty list takes no stream slot.
+The walk and the flip look up a track's list end through separate multiplexers,
+and the walk finds the lowest present track of both its sources before
+``pass_start`` chooses one. Neither ``pass_start`` nor ``flip_start``, which reach
+every lane from the sequencer, then lies ahead of a 32-way multiplexer.
 
 A lane retires a track only in its own slot, the cycles in which a free-running
 counter modulo ``LANES`` equals the lane number. The finaliser serves slot *L* from
@@ -367,6 +371,8 @@ flight, loading included.
 Modes
 ~~~~~
 
-There are two modes, ``func`` and ``shift``. In ``shift`` both clock ports run at
-25 MHz from the tester, with ``scan_en`` and ``test_mode`` at 1. Every flip-flop is
+There are two modes, ``func`` and ``shift``. In ``func``, ``scan_en`` and
+``test_mode`` are 0. The flow's SDC leaves ``scan_en`` free so that every stage also
+times the shift paths, and sign-off's func mode holds it at 0. In ``shift`` both
+clock ports run at 25 MHz from the tester, with ``scan_en`` and ``test_mode`` at 1. Every flip-flop is
 scanned, on eight chains (``scan_in[7:0]`` to ``scan_out[7:0]``), one clock per chain.

@@ -23,9 +23,15 @@ route 1            1c6b5df      detailed route   -4.81      -2,701.32      -0.34
 final 1            1c6b5df+     GDS, sign-off    -5.76      -3,981         -0.34     0        0     62,159 cells, 60.0%
 route 2            uncommitted  global route     -4.25      -579.30        -0.30     0        n/a   237 detours, stopped
 route 3            e30c63c      GDS, sign-off    -2.41      -157.7         -0.036    0        0     60,899 cells, 109 detours
+route 3 record     36ba8d9      sign-off         -2.41      -138.8         -0.036    0        0     scan_en held at 0 in func
+eco 1              36ba8d9      ECO, stopped     -2.33      -76.7          0.061     n/a      0     estimate after repair
+run 4              dde6739      GDS, sign-off    -3.22      -184           -0.25     0        0     120 detours, no ECO
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
-Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``. Final 1 is the
+Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
+eco 1 and run 4 in ``second-pass.rst``. Eco 1 ran the ECO stage on a copy of route 3
+and was stopped in its antenna round; its figures are the stage's own estimates.
+Run 4 is the flow of 36ba8d9 on the RTL of dde6739. Final 1 is the
 final stage run on route 1 without the ECO stage, after renaming 18 clock-tree
 nets that shared a cell's name. Route 3 was finished the same way, without the
 ECO stage. The WNS, TNS and hold of both come from sign-off with 5% OCV. Route 2 ran the floorplan of e30c63c with route 1's capacity settings.
