@@ -43,7 +43,7 @@ endef
 signoff: final views
 	@rm -rf $(CHECK_DIR)
 	@mkdir -p $(CHECK_DIR)
-	$(call step,signoff,signoff run signoff/penwortham_pid.toml -D stage=$(SIGNOFF_STAGE) --out build/signoff/penwortham_pid)
+	$(call step,signoff,signoff run signoff/penwortham_pid.toml -j $(NUM_CORES) -D stage=$(SIGNOFF_STAGE) --out build/signoff/penwortham_pid)
 	$(own_checks)
 	$(call summary,signoff $(OWN_CHECKS))
 

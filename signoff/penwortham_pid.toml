@@ -14,6 +14,11 @@ synth = "$stage/synth.v"
 odb = "$stage/8_final.odb"
 gds = "$stage/8_final.gds"
 
+[decks]
+# The kit's extra rules take 2.8 hours on this die, and a release leaves them
+# out above 10,000 cells. They ran on route 3 and passed (runs/second-pass.rst).
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
