@@ -31,7 +31,7 @@ endef
 
 SYNTH_SETTINGS = LANES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_KEEP_MODULES \
   ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_LIBS DONT_USE_CELLS
-FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_HALO \
+FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_HALO TABLE_CHANNEL DIE_WIDTH DIE_HEIGHT \
   HIT_CORRIDOR MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIE_SEPARATION ADDITIONAL_LEFS
 SCAN_SETTINGS = SCAN_CHAINS
 PLACE_SETTINGS = PLACE_DENSITY SLICE_GAP SLICE_CHUNK SLICE_CHUNK_GAP SETUP_SLACK_MARGIN SCAN_CHAINS
@@ -40,16 +40,16 @@ $(STAGE_DIR)/synth.inputs: FORCE
 	$(call fingerprint,design.json $(VERILOG_FILES),$(SYNTH_SETTINGS))
 
 $(STAGE_DIR)/floorplan.inputs: $(STAGE_DIR)/synth.v FORCE
-	$(call fingerprint,$(STAGE_DIR)/synth.v $(SCRIPTS)/corners.tcl $(SCRIPTS)/floorplan.tcl,$(FLOORPLAN_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/synth.v $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/floorplan.tcl,$(FLOORPLAN_SETTINGS))
 
 $(STAGE_DIR)/scan.inputs: $(STAGE_DIR)/1_floorplan.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/1_floorplan.odb $(SCRIPTS)/corners.tcl $(SCRIPTS)/scan.tcl,$(SCAN_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/1_floorplan.odb $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/scan.tcl,$(SCAN_SETTINGS))
 
 $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/2_scan.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/2_scan.odb $(SCRIPTS)/pdn.tcl)
 
 $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/3_pdn.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/3_pdn.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/slices.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/3_pdn.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/slices.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS))
 
 # Synthesis
 synth: $(STAGE_DIR)/synth.v

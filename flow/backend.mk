@@ -25,17 +25,17 @@ VIEWS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES
 .PHONY: cts route eco final views power-sources routed-picture
 
 $(STAGE_DIR)/cts.inputs: $(PLACED_DB) FORCE
-	$(call fingerprint,$(PLACED_DB) constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/cts.tcl,$(CTS_SETTINGS))
+	$(call fingerprint,$(PLACED_DB) constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/cts.tcl,$(CTS_SETTINGS))
 
 $(STAGE_DIR)/route.inputs: $(STAGE_DIR)/5_cts.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/5_cts.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/route.tcl,$(ROUTE_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/5_cts.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/route.tcl,$(ROUTE_SETTINGS))
 
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/6_route.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/6_route.odb $(STAGE_DIR)/6_route.spef $(SIGNOFF_SPEF) constraints/func.sdc \
-	  $(SCRIPTS)/corners.tcl $(SCRIPTS)/eco.tcl,$(ECO_SETTINGS))
+	  $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/eco.tcl,$(ECO_SETTINGS))
 
 $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/7_eco.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/7_eco.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/final.tcl,$(FINAL_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/7_eco.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/final.tcl,$(FINAL_SETTINGS))
 
 $(STAGE_DIR)/views.inputs: $(STAGE_DIR)/8_final.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/8_final.odb $(STAGE_DIR)/8_final.spef constraints/func.sdc $(SCRIPTS)/views.tcl,$(VIEWS_SETTINGS))

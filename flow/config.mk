@@ -52,9 +52,16 @@ export REMOVE_ABC_BUFFERS = 1
 # Floorplan
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.5
+
+# Outline frozen at RTL freeze, sized for 53% starting utilization
+export DIE_WIDTH = 2090.88
+export DIE_HEIGHT = 1393.92
 export CORE_MARGIN = 17.5
 export MACRO_HALO = 20
 export HIT_CORRIDOR = 110
+
+# Channel between the track table and the west edge, for wires between the halves
+export TABLE_CHANNEL = 120
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TIE_SEPARATION = 5

@@ -74,6 +74,13 @@ set corridor_bottom [lindex $corridor 1]
 set corridor_top [lindex $corridor 3]
 set halo $::env(MACRO_HALO)
 
+# Check the frozen outline
+if {$::env(DIE_WIDTH) ne ""} {
+  result [expr {abs($die_right - $die_left - $::env(DIE_WIDTH)) < 0.005 && abs($die_top - $die_bottom - $::env(DIE_HEIGHT)) < 0.005}] \
+    outline [format "%.2f x %.2f um, frozen %s x %s um" [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+    $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
+}
+
 # Check the die ratio
 set ratio [expr {double([[$block getDieArea] dx]) / [[$block getDieArea] dy]}]
 result [expr {abs($ratio - $::env(DIE_ASPECT_RATIO)) < 1e-9}] die_ratio \

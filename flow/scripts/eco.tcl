@@ -3,7 +3,7 @@
 set stage_dir $::env(STAGE_DIR)
 source [file join [file dirname [info script]] corners.tcl]
 read_db $stage_dir/6_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
@@ -18,16 +18,26 @@ proc join_slices {} {
   set block [ord::get_db_block]
   set boxes {}
   set room {}
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
   foreach region [$block getRegions] {
     set group [lindex [$region getGroups] 0]
     set free 0.0
+    set tall 0
     foreach box [$region getBoundaries] {
       set free [expr {$free + 0.85 * ([$box xMax] - [$box xMin]) * double([$box yMax] - [$box yMin])}]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] $group]
+      if {[$box yMax] - [$box yMin] >= 2 * $row_height} {
+        set tall 1
+      }
     }
     foreach inst [$group getInsts] {
       set master [$inst getMaster]
       set free [expr {$free - double([$master getWidth]) * [$master getHeight]}]
+    }
+    # A slice one row tall holds its register and no more once the placer pads
+    # each cell, so new cells there are left to the placer.
+    if {!$tall} {
+      set free 0.0
     }
     dict set room $group $free
   }

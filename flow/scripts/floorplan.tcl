@@ -11,7 +11,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
 source [file join [file dirname [info script]] corners.tcl]
 read_verilog $stage_dir/synth.v
 link_design $::env(DESIGN_NAME)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -63,7 +63,16 @@ set height [expr {(($ratio + 1) * $margin + sqrt(pow(($ratio - 1) * $margin, 2) 
 # Round the height to 0.96 um, so that the width stays on the 0.48 um site grid
 set height [expr {0.96 * ceil($height / 0.96)}]
 set width [expr {$ratio * $height}]
-puts [format "floorplan: die %.2f x %.2f um, target core %.0f um2" $width $height $core_target]
+puts [format "floorplan: sized die %.2f x %.2f um, target core %.0f um2" $width $height $core_target]
+
+# Keep the outline fixed at RTL freeze
+# Later RTL changes move the sized die by a few um, so the frozen outline stands
+# whenever DIE_WIDTH and DIE_HEIGHT are set.
+if {$::env(DIE_WIDTH) ne "" && $::env(DIE_HEIGHT) ne ""} {
+  set width $::env(DIE_WIDTH)
+  set height $::env(DIE_HEIGHT)
+  puts [format "floorplan: frozen die %.2f x %.2f um" $width $height]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $width $height] \
@@ -96,9 +105,11 @@ set halo $::env(MACRO_HALO)
 # edge, mirrored so that its pins face up. The list sits at the west end of each
 # row and the accumulator at the east end, and the gap between them takes the
 # north and south pins. The track table sits south of the corridor, pins up,
-# flush with the west edge beside the loader. Placed in the middle, it left the
-# wires between the two halves only its ends to pass, and global routing sent
-# hundreds of them around the west end.
+# beside the loader, with a channel between it and the west edge. Nothing but
+# Metal5 crosses the table, so each wire between the two halves passes one of its
+# ends. Flush with the west edge, run 4 routed 193 such wires around its east
+# end, up to 1.5 mm for 0.3 mm of distance; placed in the middle, it sent hundreds
+# around the west end.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -109,7 +120,7 @@ foreach inst [$block getInsts] {
     *_2P_512x32_* { set x [expr {$core_right - $macro_width}] }
     *_1P_512x64_* { set x $core_left }
     *_1P_64x64_* {
-      set x $core_left
+      set x [expr {$core_left + $::env(TABLE_CHANNEL)}]
       set y [expr {$corridor_bottom - $halo - $macro_height}]
       set orientation MX
       set table_bottom $y

@@ -4,7 +4,7 @@ set stage_dir $::env(STAGE_DIR)
 set script_dir [file dirname [info script]]
 read_db $stage_dir/3_pdn.odb
 source $script_dir/corners.tcl
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
