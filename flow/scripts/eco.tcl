@@ -104,7 +104,17 @@ if {$signoff_dir ne ""} {
   }
   set spef_files [list slow $slow_spef fast $fast_spef]
 } else {
-  set spef_files [list slow $stage_dir/6_route.spef fast $stage_dir/6_route.spef]
+  # Scale the route stage's extraction to each corner
+  # Sign-off reads the same rules, which are nominal only, and gives the slow and
+  # fast corners 1.12 and 0.88 times their capacitance through the SPEF's C_UNIT.
+  set spef_files {}
+  foreach {corner scale} {slow 1.12 fast 0.88} {
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $stage_dir/6_route.spef > $stage_dir/eco_$corner.spef
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $stage_dir/eco_$corner.spef}]} {
+      error "eco: no C_UNIT of 1 PF in $stage_dir/6_route.spef"
+    }
+    lappend spef_files $corner $stage_dir/eco_$corner.spef
+  }
 }
 dict for {corner file} $spef_files {
   puts "eco: $corner parasitics from $file"
