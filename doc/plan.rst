@@ -277,15 +277,28 @@ Hit corridor      642.41 um to 752.41 um, 110 um at mid-height
 ================= ==========================================================
 
 The die height is solved from the core target and rounded up to 0.96 um, so that
-the width stays on the 0.48 um site grid.
+the width stays on the 0.48 um site grid. The outline was frozen with the RTL, and the
+flow now takes it from ``DIE_WIDTH`` and ``DIE_HEIGHT``, so later RTL changes move the
+starting utilization (53.44% with dde6739) and not the die.
+
+Wire load estimates
+~~~~~~~~~~~~~~~~~~~
+
+Every stage that estimates wire load uses the platform's resistances and the signal
+layer capacitances of a fit to sign-off's extraction (``flow/scripts/wire_rc.tcl``).
+The platform gives Metal5 0.086 fF/um where the extraction gives 0.181 fF/um at
+nominal RC, and the long wires round the track table run on Metal5. The slow and fast
+corners take 1.12 and 0.88 times the nominal values, as sign-off does.
 
 Each lane's SRAMs sit in a row along one core edge, lane 1 on the north edge (R0,
 pins down) and lane 0 on the south edge (MX, pins up). The list is at the west end
 of each row and the accumulator at the east end. The gap of 585 um between them
-takes the north and south pins. The track table lies along the west edge just
-south of the corridor (MX, pins up), beside the loader and above the ``s_axis``
-pins. In the middle of the band it left the wires between the two halves only its
-two ends to pass.
+takes the north and south pins. The track table lies just south of the corridor
+(MX, pins up), beside the loader and above the ``s_axis`` pins, 120 um from the west
+edge. Only Metal5 crosses it, so each wire between the two halves passes one of its
+ends. In the middle of the band it sent hundreds of wires round its west end, and
+flush with the west edge 193 wires went round its east end. The channel gives those
+a west path.
 
 Slices
 ~~~~~~

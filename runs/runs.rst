@@ -26,6 +26,8 @@ route 3            e30c63c      GDS, sign-off    -2.41      -157.7         -0.03
 route 3 record     36ba8d9      sign-off         -2.41      -138.8         -0.036    0        0     scan_en held at 0 in func
 eco 1              36ba8d9      ECO, stopped     -2.33      -76.7          0.061     n/a      0     estimate after repair
 run 4              dde6739      GDS, sign-off    -3.22      -184           -0.25     0        0     120 detours, no ECO
+eco 2              36ba8d9      GDS, sign-off    -0.92      -3.5           -0.029    0        0     run 4 with ECO stage
+run 5              c4b5efe      GDS, sign-off    -0.099     -0.19          -0.034    0        0     62,031 cells, 59.8%
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -40,6 +42,11 @@ Run cts 1 applied the clock-tree stage, then still under development, to a place
 from before run 6; its figures show only that the tree and hold repair run.
 
 A commit with ``+`` means the working tree after that commit, before the next one.
+
+Eco 2 and run 5 are recorded in ``third-pass.rst``. Eco 2 is run 4 finished with the
+ECO stage of 36ba8d9 and sign-off's extraction of run 4. Run 5 is the flow of c4b5efe
+on the RTL of dde6739. Their sign-off left out the RTL checks, whose inputs did not
+change, and ran the kit's main decks only; the hold figure of both is shift mode's.
 
 Records: ``lanes.rst`` (the lane count), ``trial-place.rst`` (runs 1 to 6 of the
 trial placement, with ``placed_paths.txt`` and ``placed.png``).
