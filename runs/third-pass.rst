@@ -125,6 +125,12 @@ What is left on run 5:
 Sign-off ran without ``lock``, ``design``, ``bench``, ``coverage``, ``mutants`` and
 ``rtl``, whose inputs did not change, and with the main decks only.
 
+The project's own checks (``make signoff-checks``) passed on run 5: the scan shift
+through all 8 chains, the four-state check (38 of 38), ``measure.tcl`` at both corners
+and the slice check. The four-state check also passed 38 of 38 on run 4's netlist,
+the first with the stitching of faac673, where route 3's had left ``scan_out[0]`` and
+``scan_out[4]`` unknown after reset.
+
 A second round of the ECO stage was tried on a copy of run 5, with its ECO database
 standing in for the routed one and sign-off's extraction of run 5. The slew and load
 repair stopped at once::
