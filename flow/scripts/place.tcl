@@ -31,6 +31,20 @@ stitch_scan_chains $::env(SCAN_CHAINS) $stage_dir/scan_chains.txt
 # Estimate again, because the stitching edits the database behind the estimator
 estimate_parasitics -placement
 
+# Buffer the scan inputs
+# They had no load when the inputs were buffered, so each gets its buffer at its
+# pin now.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![regexp {^scan_in\[(\d+)\]$} $name -> index]} continue
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  insert_buffer -net [sta::find_net $name] -buffer_cell sg13g2_buf_4 -location $location \
+    -buffer_name input_scan_in_$index -net_name scan_in_${index}_buffered
+}
+estimate_parasitics -placement
+
 # Remove chains of rebuffer cells
 # repair_timing can string dozens of unit buffers on one net and then fail on
 # that path. The chains are removed by name, never with an empty list, which
