@@ -117,7 +117,7 @@ What is left on run 5:
 * ``scan_in[6]`` reaches a flip-flop without an input buffer. The inputs are buffered
   before the chains are stitched, when the scan inputs have no load. In run 4 hold
   buffers happened to stand there. The place stage now buffers each scan input after
-  stitching (the commit after c4b5efe); no layout has been routed with it yet.
+  stitching (22a996d); a placement with it gives each scan input a buffer, and no layout has been routed with it yet.
 * Port skew at the slow corner: ``u_hit_pipe.stage_data[95]`` is clocked at 3.47 ns
   against a mean of 2.92 ns. The hit pipe's registers sit at the ends of the
   corridor, at the far leaves of a ten-level tree behind 1.2 ns of root delay.
