@@ -28,6 +28,7 @@ eco 1              36ba8d9      ECO, stopped     -2.33      -76.7          0.061
 run 4              dde6739      GDS, sign-off    -3.22      -184           -0.25     0        0     120 detours, no ECO
 eco 2              36ba8d9      GDS, sign-off    -0.92      -3.5           -0.029    0        0     run 4 with ECO stage
 run 5              c4b5efe      GDS, sign-off    -0.099     -0.19          -0.034    0        0     62,031 cells, 59.8%
+make signoff       f9a410a      GDS, sign-off    -0.69      -22.7          -0.029    0        0     clean checkout, 5 h 4 min
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -43,7 +44,7 @@ from before run 6; its figures show only that the tree and hold repair run.
 
 A commit with ``+`` means the working tree after that commit, before the next one.
 
-Eco 2 and run 5 are recorded in ``third-pass.rst``. Eco 2 is run 4 finished with the
+Eco 2, run 5 and the ``make signoff`` run from a clean checkout are recorded in ``third-pass.rst``. Eco 2 is run 4 finished with the
 ECO stage of 36ba8d9 and sign-off's extraction of run 4. Run 5 is the flow of c4b5efe
 on the RTL of dde6739. Their sign-off left out the RTL checks, whose inputs did not
 change, and ran the kit's main decks only; the hold figure of both is shift mode's.

@@ -144,9 +144,27 @@ looked into further, so run 5 has had one ECO round.
 make signoff from a clean checkout
 ----------------------------------
 
-``make signoff NUM_CORES=8`` was started on a clean clone of f9a410a with an empty
-build folder, at the same time as the runs above. That commit still sized the die
-from the cells and read the platform's wire capacitance, so its layout repeats
-run 4: synthesis to the end of the route stage took 3 h 7 min, and every figure up to
-detailed routing equalled run 4's. Its ECO stage was still routing when this record
-was written, so its result and total time are not known yet.
+``make signoff NUM_CORES=8`` ran on a clean clone of f9a410a with an empty build
+folder (``runs/clean-signoff.txt``). That commit still sized the die from the cells
+and read the platform's wire capacitance, so its layout repeats run 4 up to detailed
+routing, figure for figure. It took 5 h 4 min (18,257 s):
+
+================================== ==========================
+Step                               Time
+================================== ==========================
+Synthesis to placement             9 min
+Clock tree                         6 min
+Route stage                        149 min
+ECO stage, own extraction          109 min
+Final stage and views              4 min
+Sign-off (8 jobs) and own checks   27 min
+================================== ==========================
+
+The verdict was ``SIGNOFF FAIL``: 25 checks passed, ``antenna`` and ``record``
+failed, and ``slack``, ``clocks`` and ``electrical`` were open. Slow setup missed by
+0.69 ns on 155 endpoints, between eco 2's 0.92 ns and run 4's 3.22 ns. The ECO stage
+ended with two antenna violations after its three rounds, and sign-off found a ratio
+of 586 on one of them (limit 200). ``record`` compares the figures with
+``runs/signoff.csv``, which holds route 3's, so it fails on every new layout until a
+``--record`` run on that layout. The scan shift, four-state, measurement and slice
+checks passed. DRC with the main decks took 1,473 s and LVS 1,376 s.
