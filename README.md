@@ -51,6 +51,7 @@ Figures from the bench come from the RTL with the kit's SRAM models. Run 5's sig
 - `scan_in[6]` reaches a flip-flop without an input buffer, because the chains are stitched after the inputs are buffered. The place stage now buffers each scan input after stitching; no layout has been routed with it yet.
 - 139 nets still detour more than 200 um round the track table at global route, against 120 in run 4, though the longest detour fell from 866 to 512 um.
 - `make signoff` ran once from a clean checkout, of f9a410a, in 5 h 4 min (`runs/clean-signoff.txt`). Its layout repeats run 4 with the ECO stage, and its verdict was `SIGNOFF FAIL`: the ECO stage left two antenna violations (one at a ratio of 586), and `record` fails on any layout whose figures differ from `runs/signoff.csv`, which holds route 3's. Setup missed by 0.69 ns. The own checks passed. It has not yet run on the flow of run 5, and `runs/signoff.csv` needs a `--record` run on the next layout.
+- The ECO stage reports antenna violations left after its three repair rounds but does not stop on them (two on the clean-checkout run). Its detailed routing also ran single iterations on one thread for up to 51 minutes on run 4.
 - The kit's extra DRC rules take 2.8 hours on this die and are off in `signoff/penwortham_pid.toml`, as at a release. They last ran on route 3, which passed them.
 
 Known weaknesses:
