@@ -17,6 +17,22 @@ proc mean_latency {pins} {
   return [expr {$total / [llength $pins]}]
 }
 
+# Latencies of the port registers on one leaf buffer's net
+proc leaf_latencies {buffer_name pins} {
+  set net [[[ord::get_db_block] findInst $buffer_name] getFirstOutput]
+  set net [$net getNet]
+  set found {}
+  foreach pin $pins {
+    if {[[sta::sta_to_db_pin $pin] getNet] eq $net} {
+      lappend found [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $found]} {
+    error "cts: no port register left on $buffer_name"
+  }
+  return $found
+}
+
 # Let new cells that land in a slice join it
 # Clock and repair buffers belong to no group, and the placer would push every
 # one of them out of the exclusive slice fences, hundreds of um at times. A
@@ -240,6 +256,169 @@ while {$clk_latency - $lite_latency > $tolerance} {
 }
 puts [format "cts: mean latency clk %.3f ns, lite_clk %.3f ns" $clk_latency $lite_latency]
 
+# Balance the registers on port paths
+# Sign-off holds each clock's port registers within 0.5 ns of their mean arrival
+# at every corner. The hit pipe's input and output registers sit at the corridor's
+# ends, the far leaves of the tree, and run 5 had 16 of them 0.55 ns late. Each
+# leaf net whose port registers fall outside the window below is moved: a late
+# leaf's buffer is hung on an earlier tree net through a new buffer, and an early
+# leaf's buffer gets delay buffers ahead of it.
+proc port_register_pins {clock_name} {
+  set ports {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {$name in {clk lite_clk scan_en test_mode rst_n lite_rst_n}} continue
+    lappend ports $port
+  }
+  set input_pins [sta::get_port_pins_error inputs $ports]
+  set output_pins [sta::get_port_pins_error outputs [all_outputs]]
+  set on_clock {}
+  foreach pin [all_registers -clock $clock_name -clock_pins] {
+    dict set on_clock [get_full_name [get_cells -of_objects $pin]] $pin
+  }
+  set found {}
+  foreach inst [concat [sta::find_fanout_insts $input_pins 1 1 0 0 0 0] \
+                  [sta::find_fanin_insts $output_pins 1 1 0 0 0 0]] {
+    set name [get_full_name $inst]
+    if {[dict exists $on_clock $name]} {
+      set pin [dict get $on_clock $name]
+      if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        dict set found $name $pin
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Nets of a clock's tree from its root through buffers only
+proc ungated_tree_nets {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+      if {![get_property $cell is_buffer]} continue
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} {
+        lappend nets $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc leaf_buffer {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  set cell [lindex [get_lib_cells [[$inst getMaster] getName]] 0]
+  if {![get_property $cell is_buffer]} {
+    return ""
+  }
+  return $inst
+}
+
+set port_window 0.3
+set port_aim 0.15
+foreach clock_name {clk lite_clk} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set candidate_nets [ungated_tree_nets [[$block findBTerm $clock_name] getNet]]
+    set pins [port_register_pins $clock_name]
+    if {[llength $pins] == 0} {
+      error "cts: no port registers on $clock_name"
+    }
+    set mean [mean_latency $pins]
+    set leaves {}
+    set lowest inf
+    set highest -inf
+    foreach pin $pins {
+      set latency [get_property $pin arrival_max_rise]
+      set lowest [expr {min($lowest, $latency)}]
+      set highest [expr {max($highest, $latency)}]
+      set buffer [leaf_buffer $pin]
+      if {$buffer eq ""} continue
+      dict lappend leaves [$buffer getName] $latency
+    }
+    puts [format "cts: %s port registers, round %d: %d pins, mean %.3f ns, from %.3f to %.3f ns" \
+      $clock_name $round [llength $pins] $mean $lowest $highest]
+    if {$highest - $mean <= $port_window && $mean - $lowest <= $port_window} break
+    if {$round == 3} break
+    set moved 0
+    dict for {buffer_name latencies} $leaves {
+      set late [expr {max(0.0, [tcl::mathfunc::max {*}$latencies] - $mean - $port_aim)}]
+      set early [expr {max(0.0, $mean - $port_aim - [tcl::mathfunc::min {*}$latencies])}]
+      set buffer [$block findInst $buffer_name]
+      set input_pin [sta::find_pin $buffer_name/A]
+      set input_arrival [get_property $input_pin arrival_max_rise]
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set buffer_location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $buffer_y]]
+      set safe [string map {/ _ . _ \\ {} [ {} ] {}} $buffer_name]
+      if {[tcl::mathfunc::max {*}$latencies] - $mean > $port_window} {
+        # Hang the leaf on the nearest tree net that is early enough
+        set target [expr {$input_arrival - $late}]
+        set tap ""
+        set tap_distance inf
+        set own [[$buffer findITerm A] getNet]
+        foreach net $candidate_nets {
+          if {$net eq $own} continue
+          set loads [expr {[llength [$net getITerms]] - 1}]
+          if {[llength [$net getBTerms]]} continue
+          if {$loads >= 8} continue
+          set driver [[$net getFirstOutput] getInst]
+          set arrival [get_property [sta::find_pin [$driver getName]/[[[$net getFirstOutput] getMTerm] getName]] arrival_max_rise]
+          if {$arrival > $target - $buffer_delay} continue
+          lassign [$driver getLocation] driver_x driver_y
+          set distance [expr {abs($driver_x - $buffer_x) + abs($driver_y - $buffer_y)}]
+          if {$distance < $tap_distance} {
+            set tap $net
+            set tap_distance $distance
+            set tap_location [list [ord::dbu_to_microns $driver_x] [ord::dbu_to_microns $driver_y]]
+          }
+        }
+        if {$tap eq ""} {
+          puts "cts: no tree net early enough for $buffer_name"
+          continue
+        }
+        set iterm [$buffer findITerm A]
+        $iterm disconnect
+        $iterm connect $tap
+        # A buffer of an earlier round left without load goes, back to the tree
+        while {[llength [$own getITerms]] == 1 && [string match *_port_* [[[$own getFirstOutput] getInst] getName]]} {
+          set stale [[$own getFirstOutput] getInst]
+          set upstream [[$stale findITerm A] getNet]
+          odb::dbInst_destroy $stale
+          odb::dbNet_destroy $own
+          set own $upstream
+        }
+        estimate_parasitics -placement
+        buffer_loads [list $input_pin] sg13g2_buf_8 $tap_location ${safe}_port_tap
+        # Delay beside the leaf while it is now early
+        set limit 0
+        while {[tcl::mathfunc::max {*}[leaf_latencies $buffer_name $pins]] < $mean - $port_aim && $limit < 6} {
+          buffer_loads [list $input_pin] sg13g2_buf_4 $buffer_location ${safe}_port_delay
+          incr limit
+        }
+        incr moved
+      } elseif {$mean - [tcl::mathfunc::min {*}$latencies] > $port_window} {
+        # Delay an early leaf, as long as its latest register stays in the window
+        set limit 0
+        while {$mean - [tcl::mathfunc::min {*}[leaf_latencies $buffer_name $pins]] > $port_aim && $limit < 6} {
+          if {[tcl::mathfunc::max {*}[leaf_latencies $buffer_name $pins]] + $buffer_delay > $mean + $port_aim} break
+          buffer_loads [list $input_pin] sg13g2_buf_4 $buffer_location ${safe}_port_delay
+          incr limit
+        }
+        incr moved
+      }
+    }
+    puts "cts: $clock_name round $round moved $moved leaves"
+    estimate_parasitics -placement
+  }
+}
+
 # Check the fanout of every clock net
 set crowded 0
 foreach net [sta::find_all_clk_nets] {
@@ -337,4 +516,5 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
 
-write_db $stage_dir/5_cts.odb
+# Shift mode's hold is repaired next, in a session of its own (hold_shift.tcl)
+write_db $stage_dir/5_cts_func.odb

@@ -1,11 +1,14 @@
 # Timing ECO on the routed database
 
 set stage_dir $::env(STAGE_DIR)
+set eco_in $::env(ECO_IN)
+set eco_out $::env(ECO_OUT)
 source [file join [file dirname [info script]] corners.tcl]
-read_db $stage_dir/6_route.odb
+read_db $eco_in.odb
 source [file join [file dirname [info script]] wire_rc.tcl]
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(ECO_SDC)
+puts "eco: $eco_in.odb against [file tail $::env(ECO_SDC)], to $eco_out.odb"
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -93,8 +96,8 @@ proc violations {} {
 # Otherwise the route stage's extraction stands for both corners. A folder that is
 # named but lacks either corner's SPEF stops the stage.
 set signoff_dir ""
-if {[info exists ::env(SIGNOFF_PARASITICS)]} {
-  set signoff_dir $::env(SIGNOFF_PARASITICS)
+if {[info exists ::env(ECO_PARASITICS)]} {
+  set signoff_dir $::env(ECO_PARASITICS)
 }
 if {$signoff_dir ne ""} {
   set slow_spef [lindex [glob -nocomplain $signoff_dir/slow*.spef] 0]
@@ -109,11 +112,12 @@ if {$signoff_dir ne ""} {
   # fast corners 1.12 and 0.88 times their capacitance through the SPEF's C_UNIT.
   set spef_files {}
   foreach {corner scale} {slow 1.12 fast 0.88} {
-    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $stage_dir/6_route.spef > $stage_dir/eco_$corner.spef
-    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $stage_dir/eco_$corner.spef}]} {
-      error "eco: no C_UNIT of 1 PF in $stage_dir/6_route.spef"
+    set scaled [file rootname $eco_out]_$corner.spef
+    exec sed "s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $eco_in.spef > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $scaled}]} {
+      error "eco: no C_UNIT of 1 PF in $eco_in.spef"
     }
-    lappend spef_files $corner $stage_dir/eco_$corner.spef
+    lappend spef_files $corner $scaled
   }
 }
 dict for {corner file} $spef_files {
@@ -124,8 +128,8 @@ dict for {corner file} $spef_files {
 # Stop here when nothing is left to repair
 if {[violations] == 0} {
   puts "eco: no violation left, the routed database is kept"
-  file copy -force $stage_dir/6_route.odb $stage_dir/7_eco.odb
-  file copy -force $stage_dir/6_route.spef $stage_dir/7_eco.spef
+  file copy -force $eco_in.odb $eco_out.odb
+  file copy -force $eco_in.spef $eco_out.spef
   exit
 }
 
@@ -151,20 +155,40 @@ dict for {corner file} $spef_files {
 }
 global_route -start_incremental
 
+# Run a repair, falling back to placement estimates on RSZ-0074
+# On a database that an earlier ECO round has routed, the resizer can fail to
+# rebuild a changed net's tree from its global route (RSZ-0074). The changed nets
+# are then estimated from placement instead, and the unchanged nets keep their
+# extracted values.
+proc guarded_repair {args} {
+  if {![catch {uplevel 1 $args} message]} return
+  if {![string match *RSZ-0074* $message] || $::estimate_source eq "placement"} {
+    error $message
+  }
+  puts "eco: $message; the changed nets are estimated from placement from here on"
+  set ::estimate_source placement
+  estimate_parasitics -placement
+  dict for {corner file} $::spef_files {
+    read_spef -corner $corner $file
+  }
+  uplevel 1 $args
+}
+set estimate_source global_routing
+
 # Repair slew and load first
 # A weak gate left on a long routed net (a nand4_1 into 124 fF, 1.9 ns on route 3's
 # worst path) is mended by buffering, which timing repair alone does not try first.
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+guarded_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
 
 # Repair with sizing and new buffers only
 # Pin swaps, cloning and buffer removal would rewire nets that the router has
 # finished, so they are left out.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+guarded_repair repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+guarded_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold buffers at the root of a long net can break the slew limit again
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+guarded_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_slack_eco "after repair"
 
 # Find the new and resized cells
@@ -211,33 +235,45 @@ dict for {name net} $rerouted {
 puts "eco: [dict size $rerouted] nets to route again"
 
 # Route the changed nets
-global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion.rpt
+set report_base [file rootname $eco_out]
+global_route -end_incremental -congestion_report_file ${report_base}_congestion.rpt
 set route_arguments [list \
-  -output_drc $stage_dir/eco_drc.rpt \
-  -output_maze $stage_dir/eco_maze.log \
+  -output_drc ${report_base}_drc.rpt \
+  -output_maze ${report_base}_maze.log \
   -verbose 1]
 detailed_route {*}$route_arguments
 
 # Repair antennas on the rerouted nets
-# Long rerouted nets can break the rule again, so repair and route repeat.
+# Long rerouted nets can break the rule again, so repair and route repeat until
+# none is left. From the third round on, diodes go in with a margin on the ratio.
 set rounds 0
-while {[check_antennas -report_file $stage_dir/eco_antennas.rpt] && $rounds < 3} {
-  repair_antennas sg13g2_antennanp
+while {[check_antennas -report_file ${report_base}_antennas.rpt] && $rounds < 6} {
+  if {$rounds < 2} {
+    repair_antennas sg13g2_antennanp
+  } else {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+  }
   detailed_route {*}$route_arguments
   incr rounds
 }
 global_connect
 
 # Report and save
+# A layout that still breaks the antenna rule or has routing violations stops the
+# stage; its database is kept for a look.
 set drc_count [detailed_route_num_drvs]
-set antennas [check_antennas -report_file $stage_dir/eco_antennas.rpt]
-puts "eco: $drc_count routing violations, $antennas antenna violations"
-write_db $stage_dir/7_eco.odb
+set antennas [check_antennas -report_file ${report_base}_antennas.rpt]
+puts "eco: $drc_count routing violations, $antennas antenna violations after $rounds antenna rounds"
+if {$antennas > 0 || $drc_count > 0} {
+  write_db ${report_base}_failed.odb
+  error "eco: $drc_count routing violations and $antennas antenna violations remain"
+}
+write_db $eco_out.odb
 
 # Extract and check the result
 # The extraction annotates neither corner of the timer, so its SPEF is read back.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $stage_dir/7_eco.spef
-read_spef $stage_dir/7_eco.spef
+write_spef $eco_out.spef
+read_spef $eco_out.spef
 violations

@@ -120,10 +120,18 @@ foreach inst [$block getInsts] {
     *_2P_512x32_* { set x [expr {$core_right - $macro_width}] }
     *_1P_512x64_* { set x $core_left }
     *_1P_64x64_* {
-      set x [expr {$core_left + $::env(TABLE_CHANNEL)}]
-      set y [expr {$corridor_bottom - $halo - $macro_height}]
-      set orientation MX
-      set table_bottom $y
+      if {$::env(TABLE_PLACE) eq "west"} {
+        # Upright against the west edge, pins facing east, centred on the corridor
+        set x $core_left
+        set y [expr {$middle - 0.5 * $macro_width}]
+        set orientation R90
+        set table_bottom $y
+      } else {
+        set x [expr {$core_left + $::env(TABLE_CHANNEL)}]
+        set y [expr {$corridor_bottom - $halo - $macro_height}]
+        set orientation MX
+        set table_bottom $y
+      }
     }
   }
   if {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {

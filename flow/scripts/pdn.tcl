@@ -26,20 +26,37 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run north to south on Metal4.
 # Metal5 straps at a 15 um pitch cross both the VDD! band and the shorter
 # VDDARRAY! band in either orientation and join them to TopMetal1.
+# An SRAM turned upright (R90) has its Metal4 supply pins east to west, along
+# Metal5, so the TopMetal1 straps that cross it join them directly instead.
 set sram_count 0
 set sram_masters {}
+set upright_masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     incr sram_count
-    lappend sram_masters [[$inst getMaster] getName]
+    if {[$inst getOrient] in {R90 R270 MXR90 MYR90}} {
+      lappend upright_masters [[$inst getMaster] getName]
+    } else {
+      lappend sram_masters [[$inst getMaster] getName]
+    }
   }
 }
 set sram_masters [lsort -unique $sram_masters]
-puts "pdn: grids over $sram_count SRAMs of [llength $sram_masters] kinds"
+set upright_masters [lsort -unique $upright_masters]
+foreach master $upright_masters {
+  if {$master in $sram_masters} {
+    error "pdn: $master is placed both upright and flat"
+  }
+}
+puts "pdn: grids over $sram_count SRAMs of [llength $sram_masters] kinds, [llength $upright_masters] upright"
 define_pdn_grid -macro -name sram -cells $sram_masters -halo 2.0 -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 15.0 -offset 5.0
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+if {[llength $upright_masters]} {
+  define_pdn_grid -macro -name sram_upright -cells $upright_masters -halo 2.0 -voltage_domains CORE
+  add_pdn_connect -grid sram_upright -layers {Metal4 TopMetal1}
+}
 
 pdngen
 

@@ -45,6 +45,51 @@ foreach bterm [$block getBTerms] {
 }
 estimate_parasitics -placement
 
+# Buffer the SRAM outputs whose load can exceed the pins' limit
+# The SRAM outputs may drive 64 fF at the slow corner. Run 5's track table drove
+# 67.8 fF from A_DOUT[34] after routing, where placement had estimated less, since
+# the routed wire ran 1.5 to 2 times the placed span. Every output whose estimate
+# from the span of its pins (at sign-off's Metal3 capacitance, slow corner, and the
+# load pins) passes half the limit gets a buffer at its pin.
+set sram_buffered 0
+set wire_cap_per_um [expr {1.12 * 0.186}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set xs {}
+    set ys {}
+    set pin_cap 0.0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] ok x y
+      if {!$ok} {
+        lassign [[$load getInst] getLocation] x y
+      }
+      lappend xs $x
+      lappend ys $y
+      if {$load ne $iterm} {
+        set pin_cap [expr {$pin_cap + 3.0}]
+      }
+    }
+    if {[llength $xs] < 2} continue
+    set span [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set load_ff [expr {$span * $wire_cap_per_um + $pin_cap}]
+    if {$load_ff <= 32.0} continue
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] ok x y
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    set safe [string map {/ _ . _ \\ {} [ {} ] {}} $pin_name]
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell sg13g2_buf_4 -location $location \
+      -buffer_name ${safe}_out -net_name ${safe}_out_net
+    incr sram_buffered
+  }
+}
+puts "place: $sram_buffered SRAM outputs buffered at their pins"
+estimate_parasitics -placement
+
 # Remove chains of rebuffer cells
 # repair_timing can string dozens of unit buffers on one net and then fail on
 # that path. The chains are removed by name, never with an empty list, which

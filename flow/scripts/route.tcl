@@ -163,6 +163,7 @@ proc box_span {boxes} {
     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 set detours 0
+set detour_list {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL"} continue
   set guides [$net getGuides]
@@ -178,15 +179,31 @@ foreach net [$block getNets] {
   foreach guide $guides {
     lappend guide_boxes [$guide getBox]
   }
-  if {[box_span $guide_boxes] - [box_span $pin_boxes] > [ord::microns_to_dbu 200]} {
+  set excess [expr {[box_span $guide_boxes] - [box_span $pin_boxes]}]
+  if {$excess > [ord::microns_to_dbu 200]} {
     incr detours
+    lappend detour_list [list [ord::dbu_to_microns $excess] [$net getName]]
   }
 }
 puts "route: $detours nets detour more than 200 um"
+foreach detour [lrange [lsort -real -decreasing -index 0 $detour_list] 0 9] {
+  puts [format "route: detour %.0f um on %s" {*}$detour]
+}
 
 # Repair with global route parasitics
 estimate_parasitics -global_routing
 report_slack "after global route"
+
+# A trial of the floorplan or the tree stops here, with the worst paths
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -format end > $stage_dir/grt_paths.rpt
+  report_checks -path_delay max -corner slow -fields {fanout cap slew} -digits 3 \
+    > $stage_dir/grt_worst.rpt
+  write_db $stage_dir/6_0_grt_trial.odb
+  puts "route: stopped after global route for a trial"
+  exit
+}
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
