@@ -46,7 +46,7 @@ $(STAGE_DIR)/scan.inputs: $(STAGE_DIR)/1_floorplan.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/1_floorplan.odb $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/scan.tcl,$(SCAN_SETTINGS))
 
 $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/2_scan.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/2_scan.odb $(SCRIPTS)/pdn.tcl)
+	$(call fingerprint,$(STAGE_DIR)/2_scan.odb $(SCRIPTS)/pdn.tcl,TABLE_PLACE)
 
 $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/3_pdn.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/3_pdn.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/slices.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS))

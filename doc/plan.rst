@@ -300,6 +300,27 @@ ends. In the middle of the band it sent hundreds of wires round its west end, an
 flush with the west edge 193 wires went round its east end. The channel gives those
 a west path.
 
+The table's place follows its data flow. The loader writes it from the ``s_axis``
+pins on the west edge, and the lanes (list starts) and the finaliser (totals) read
+it, so it stays at the west end beside the loader. Three places were judged at
+global route by the nets that detour more than 200 um:
+
+================================= ========= =================================
+Place                             Detours   Result
+================================= ========= =================================
+Middle of the band                hundreds  round the west end
+Flush with the west edge (run 4)  120       193 long nets round the east end
+120 um from the west edge         136       longest 522 um; kept
+================================= ========= =================================
+
+Standing the table upright against the west edge (R270, pins east) would take it
+out of the path between the halves. Its supply pins then run east to west on
+Metal4, along Metal5, so only the TopMetal1 straps can reach them. The VDD! band
+(next to the pins) and the VDDARRAY! band (at the far edge) lie 45 um apart within
+the table's 64 um, and the core's straps come one VDD every 68.4 um, so no place
+reaches both. That option needs its own supply straps over the table and has not
+been built.
+
 Slices
 ~~~~~~
 
@@ -371,6 +392,35 @@ handshake outputs of each domain are held low from the second stage, so they clo
 one edge before the logic enters reset and open one edge after it leaves. Clock
 gates are forced open during reset so that the synchronous reset reaches every
 register. The hit pipe takes no reset.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder makes an H-tree for each clock from its pin on the south edge,
+with buffers every 200 um and leaf clusters of 8 sinks, since the kit's fanout limit
+of 8 holds on clock nets. The five SRAMs are hung on the finished ``clk`` tree 0.6 ns
+ahead of the registers around them, because their read paths are short of time and
+their inputs ask up to 1.06 ns of hold. ``lite_clk`` is then delayed at its root to
+the mean latency of ``clk``.
+
+Sign-off holds each clock's registers on port paths within 0.5 ns of their mean
+arrival. The hit pipe's registers sit at both ends of the corridor, at the far
+leaves, and came 0.55 ns late in run 5. After the tree is built, each leaf whose
+port registers lie more than 0.25 ns from that mean is moved: a late leaf's buffer
+is fed from an earlier tree net through a new buffer, and an early one gets delay
+buffers. Clock wires are estimated with the fitted signal-wire capacitance at each
+corner, because the platform's 0.145 fF/um at every corner kept the far leaves'
+load too low.
+
+Hold
+~~~~
+
+Hold is repaired with a 50 ps margin after the tree, at global route and in the
+ECO stage. The flow's SDC is func mode's with ``scan_en`` left free, so the shift
+paths into scan inputs are repaired with it. Shift mode also sets ``test_mode``,
+which bypasses the reset synchronisers, and times the reset inputs, whose hold
+func mode drops. The clock-tree stage and the ECO stage therefore run a second
+session with shift mode's constraints alone and repair hold against them.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -63,8 +63,9 @@ export HIT_CORRIDOR = 110
 # Channel between the track table and the west edge, for wires between the halves
 export TABLE_CHANNEL = 120
 
-# Where the track table lies: band (south of the corridor, pins up) or west (upright on the west edge)
-export TABLE_PLACE ?= band
+# Where the track table lies: west (upright on the west edge, pins east) or band
+# (south of the corridor, pins up, TABLE_CHANNEL from the west edge)
+export TABLE_PLACE ?= west
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export TIE_SEPARATION = 5

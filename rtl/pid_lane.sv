@@ -62,7 +62,6 @@ module pid_lane #(
   logic [TRACKS-1:0] present_local;
   logic [TRACKS-1:0] accepted_local;
   logic [9:0]   end_local [TRACKS];
-  logic [TRACKS-1:0] short_local;
   logic [2:0]   hyp_local [TRACKS];
 
   logic         pass_active;
@@ -75,12 +74,9 @@ module pid_lane #(
   logic [TRACKS-1:0] pending_lowest;
   logic         select_accepted;
   logic [9:0]   select_end;
-  logic         select_short;
-  logic [9:0]   select_stop;
   logic [2:0]   select_hyp;
   logic         flip_select_accepted;
   logic [9:0]   flip_select_end;
-  logic         flip_select_short;
   logic [9:0]   flip_select_stop;
   logic [9:0]   list_position;
 
@@ -88,7 +84,7 @@ module pid_lane #(
   logic [4:0]   candidate_index;
   logic         candidate_accepted;
   logic [9:0]   candidate_end;
-  logic [9:0]   candidate_stop;
+  logic [9:0]   candidate_count;
   logic [2:0]   candidate_hyp;
   logic         candidate_full;
   logic [TRACKS-1:0] candidate_bit;
@@ -170,15 +166,6 @@ module pid_lane #(
     assign hyp_local[i] = track_hyp[(LANE + LANES * i) * 3 +: 3];
   end
 
-  // Tracks whose list ends inside the lane's entries
-  // Each track's end is compared with the lane's count ahead of the look-ups, so
-  // that no comparator follows the track multiplexers. Run 5's worst setup path
-  // at the slow corner ran from track_present through the walk's look-up and
-  // this comparison into candidate_stop.
-  for (genvar i = 0; i < TRACKS; i++) begin : g_short
-    assign short_local[i] = end_local[i] < lane_count;
-  end
-
   assign next_slot = (slot == 2'(LANES - 1)) ? 2'd0 : slot + 2'd1;
 
   // Clock gate, open in reset, passes, flips and accumulator operations
@@ -214,19 +201,14 @@ module pid_lane #(
   // Look up the walk's track
   always_comb begin
     select_accepted = 1'b0;
-    select_short = 1'b0;
     select_end = 10'd0;
     select_hyp = 3'd0;
     for (int i = 0; i < TRACKS; i++) begin
       select_accepted = select_accepted | (walk_lowest[i] & accepted_local[i]);
-      select_short = select_short | (walk_lowest[i] & short_local[i]);
       select_end = select_end | (walk_lowest[i] ? end_local[i] : 10'd0);
       select_hyp = select_hyp | (walk_lowest[i] ? hyp_local[i] : 3'd0);
     end
   end
-
-  // With no track found the end reads 0, which is short of any count but 0
-  assign select_stop = (walk_found ? select_short : (lane_count != 10'd0)) ? select_end : lane_count;
 
   // Look up the flip's track
   // A look-up of its own, so that neither pass_start nor flip_start lies ahead
@@ -238,20 +220,22 @@ module pid_lane #(
 
   always_comb begin
     flip_select_accepted = 1'b0;
-    flip_select_short = 1'b0;
     flip_select_end = 10'd0;
     for (int i = 0; i < TRACKS; i++) begin
       flip_select_accepted = flip_select_accepted | (flip_onehot[i] & accepted_local[i]);
-      flip_select_short = flip_select_short | (flip_onehot[i] & short_local[i]);
       flip_select_end = flip_select_end | (flip_onehot[i] ? end_local[i] : 10'd0);
     end
   end
 
-  assign flip_select_stop = ((flip_onehot != '0) ? flip_select_short : (lane_count != 10'd0))
-                          ? flip_select_end : lane_count;
+  assign flip_select_stop = (flip_select_end < lane_count) ? flip_select_end : lane_count;
 
   // Classify the candidate against the running list position
-  assign candidate_full = candidate_accepted & (list_position < candidate_stop);
+  // The list stops at the lower of its end and the lane's count. Both are held
+  // with the candidate and compared here, after the register, because run 5's
+  // worst setup path at the slow corner ran from track_present through the walk's
+  // look-up and this comparison into the candidate's stop.
+  assign candidate_full = candidate_accepted & (list_position < candidate_end)
+                        & (list_position < candidate_count);
   assign candidate_consume = candidate_valid & (~candidate_full | stream_take);
 
   always_ff @(posedge gclk) begin
@@ -279,7 +263,7 @@ module pid_lane #(
       candidate_index <= walk_index;
       candidate_accepted <= select_accepted;
       candidate_end <= select_end;
-      candidate_stop <= select_stop;
+      candidate_count <= lane_count;
       candidate_hyp <= select_hyp;
     end
   end
@@ -304,7 +288,7 @@ module pid_lane #(
   always_ff @(posedge gclk) begin
     if (stream_take) begin
       stream_ptr <= list_position;
-      stream_stop <= candidate_stop;
+      stream_stop <= (candidate_end < candidate_count) ? candidate_end : candidate_count;
       stream_track <= 6'(LANE) + 6'(LANES) * {1'b0, candidate_index};
       stream_hyp <= candidate_hyp;
     end else if (stream_issue) begin

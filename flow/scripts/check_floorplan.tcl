@@ -120,13 +120,23 @@ foreach inst $macros {
       set ok [expr {$ok && abs($x2 - $core_right) < 0.5}]
       append expected ", east"
     }
+  } elseif {$::env(TABLE_PLACE) eq "west"} {
+    set ok [expr {$orient eq "R90" && $x1 - $core_left < $halo}]
+    set expected "R90 on the west edge"
   } else {
     set ok [expr {$orient eq "MX" && $y2 + $halo <= $corridor_bottom + 0.01}]
     set expected "MX south of the corridor"
   }
   set label [string map {\\ {}} $name]
   result [expr {$ok && $inside}] "macro $label" [format "%s at %.2f %.2f, expected %s" $orient $x1 $y1 $expected]
-  result [expr {![overlaps $box $corridor]}] "corridor $label" "clear of the corridor"
+  # An upright table on the west edge is where the corridor begins
+  if {$::env(TABLE_PLACE) eq "west" && ![regexp {g_lane} $name]} {
+    set corridor [lreplace $corridor 0 0 [expr {$x2 + $halo}]]
+    result [expr {$x2 + $halo < $core_left + 150.0}] "corridor $label" \
+      [format "west of the corridor, which starts at %.2f um" [lindex $corridor 0]]
+  } else {
+    result [expr {![overlaps $box $corridor]}] "corridor $label" "clear of the corridor"
+  }
 }
 
 # Check the halos and the corridor

@@ -260,7 +260,7 @@ puts [format "cts: mean latency clk %.3f ns, lite_clk %.3f ns" $clk_latency $lit
 # Sign-off holds each clock's port registers within 0.5 ns of their mean arrival
 # at every corner. The hit pipe's input and output registers sit at the corridor's
 # ends, the far leaves of the tree, and run 5 had 16 of them 0.55 ns late. Each
-# leaf net whose port registers fall outside the window below is moved: a late
+# leaf net whose port registers fall more than 0.25 ns from the mean is moved: a late
 # leaf's buffer is hung on an earlier tree net through a new buffer, and an early
 # leaf's buffer gets delay buffers ahead of it.
 proc port_register_pins {clock_name} {
@@ -322,8 +322,8 @@ proc leaf_buffer {pin} {
   return $inst
 }
 
-set port_window 0.3
-set port_aim 0.15
+set port_window 0.25
+set port_aim 0.1
 foreach clock_name {clk lite_clk} {
   for {set round 1} {$round <= 3} {incr round} {
     set candidate_nets [ungated_tree_nets [[$block findBTerm $clock_name] getNet]]

@@ -104,12 +104,10 @@ set halo $::env(MACRO_HALO)
 # Lane 1 runs along the north edge with its pins down and lane 0 along the south
 # edge, mirrored so that its pins face up. The list sits at the west end of each
 # row and the accumulator at the east end, and the gap between them takes the
-# north and south pins. The track table sits south of the corridor, pins up,
-# beside the loader, with a channel between it and the west edge. Nothing but
-# Metal5 crosses the table, so each wire between the two halves passes one of its
-# ends. Flush with the west edge, run 4 routed 193 such wires around its east
-# end, up to 1.5 mm for 0.3 mm of distance; placed in the middle, it sent hundreds
-# around the west end.
+# north and south pins. The track table stands upright against the west edge,
+# pins east, beside the loader. Nothing but Metal5 crosses a macro, and lying in
+# the band south of the corridor it sent every wire between the two halves round
+# one of its ends.
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock]} continue
@@ -121,9 +119,14 @@ foreach inst [$block getInsts] {
     *_1P_512x64_* { set x $core_left }
     *_1P_64x64_* {
       if {$::env(TABLE_PLACE) eq "west"} {
-        # Upright against the west edge, pins facing east, centred on the corridor
-        set x $core_left
-        set y [expr {$middle - 0.5 * $macro_width}]
+        # Upright against the west edge, pins facing east
+        # It sits 12.48 um in, so that the core's TopMetal1 VDD strap crosses its
+        # VDDARRAY! band and an extra strap (pdn.tcl) its VDD! band. Below it lie
+        # the s_axis pins, above the south list and its halo.
+        set list_height [ord::dbu_to_microns [[$db findMaster RM_IHPSG13_1P_512x64_c2_bm_bist] getHeight]]
+        set stream_span [expr {1.26 * [llength [get_ports s_axis_*]]}]
+        set x [expr {$core_left + 12.48}]
+        set y [expr {$core_bottom + $list_height + 2 * $halo + $stream_span + 1.0}]
         set orientation R90
         set table_bottom $y
       } else {

@@ -22,6 +22,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 68.4 -
   -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Add a strap pair over the VDD! band of an upright track table
+if {$::env(TABLE_PLACE) eq "west"} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 4.0 -pitch 68.4 -offset 52.24 \
+    -number_of_straps 1 -extend_to_boundary
+}
+
 # Build a grid over each SRAM
 # The SRAM supply pins (VDD!, VDDARRAY! and VSS!) run north to south on Metal4.
 # Metal5 straps at a 15 um pitch cross both the VDD! band and the shorter

@@ -9,7 +9,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # so global routing took Metal5 detours of 1 mm for a fifth of their load. The
 # slow and fast corners scale the nominal values by 1.12 and 0.88, as sign-off's
 # extraction does. Resistances stay the platform's, which agree with the
-# extraction within 25%.
+# extraction within 25%. Clock wires take the signal wires' fitted value too, where
+# the platform gives 0.145 fF/um at every corner, so that the tree is balanced
+# with the load it will see.
 set signal_resistance {Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 6.31424E-04 Metal5 6.84051E-04}
 set signal_capacitance {Metal2 1.46E-04 Metal3 1.86E-04 Metal4 1.43E-04 Metal5 1.81E-04}
 foreach {corner scale} {slow 1.12 fast 0.88} {
@@ -18,4 +20,5 @@ foreach {corner scale} {slow 1.12 fast 0.88} {
       -capacitance [expr {$scale * $capacitance}]
   }
   set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {$scale * 1.71E-04}]
+  set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {$scale * 1.71E-04}]
 }
