@@ -13,15 +13,20 @@ export HOLD_SLACK_MARGIN ?= 0.05
 # on the same routed database. Empty: the route stage's extraction.
 export SIGNOFF_PARASITICS ?=
 
+# Threads of the ECO stage
+# Its detailed routing gives the same result only at the same thread count.
+export ECO_THREADS ?= 8
+ECO_OPENROAD = openroad -no_init -exit -threads $(ECO_THREADS)
+
 # Shift mode's constraints, for its hold repair
 export SHIFT_SDC_FILE = $(CURDIR)/constraints/shift.sdc
 SIGNOFF_SPEF = $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
-VIEWS_DIR = $(STAGE_DIR)/views
+VIEWS_DIR = $(STAGE_DIR)/views/$(DESIGN_NAME)
 
 CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS SLOW_LIB_FILES FAST_LIB_FILES
 ROUTE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   HIT_CORRIDOR RCX_RULES
-ECO_SETTINGS = SIGNOFF_PARASITICS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS RCX_RULES
+ECO_SETTINGS = ECO_THREADS SIGNOFF_PARASITICS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS RCX_RULES
 FINAL_SETTINGS = FILL_CELLS GDS_FILES ADDITIONAL_LEFS KLAYOUT_TECH_FILE RCX_RULES
 VIEWS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES
 
@@ -42,7 +47,8 @@ $(STAGE_DIR)/final.inputs: $(STAGE_DIR)/7_eco.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/7_eco.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/final.tcl,$(FINAL_SETTINGS))
 
 $(STAGE_DIR)/views.inputs: $(STAGE_DIR)/8_final.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/8_final.odb $(STAGE_DIR)/8_final.spef constraints/func.sdc $(SCRIPTS)/views.tcl,$(VIEWS_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/8_final.odb $(STAGE_DIR)/8_final.spef $(STAGE_DIR)/scan_chains.txt constraints/func.sdc \
+	  constraints/shift.sdc $(SCRIPTS)/views.tcl,$(VIEWS_SETTINGS))
 
 # Clock tree and timing repair
 # Hold is repaired against func mode's constraints with the tree, and then
@@ -72,10 +78,10 @@ eco: $(STAGE_DIR)/7_eco.odb
 $(STAGE_DIR)/7_eco.odb $(STAGE_DIR)/7_eco.spef &: $(STAGE_DIR)/eco.inputs
 	@echo "== eco, func mode"
 	ECO_IN=$(STAGE_DIR)/6_route ECO_OUT=$(STAGE_DIR)/7_eco_func ECO_SDC=$(SDC_FILE) ECO_PARASITICS=$(SIGNOFF_PARASITICS) \
-	  $(OPENROAD) -log $(STAGE_DIR)/eco.log $(SCRIPTS)/eco.tcl
+	  $(ECO_OPENROAD) -log $(STAGE_DIR)/eco.log $(SCRIPTS)/eco.tcl
 	@echo "== eco, shift mode"
 	ECO_IN=$(STAGE_DIR)/7_eco_func ECO_OUT=$(STAGE_DIR)/7_eco ECO_SDC=$(SHIFT_SDC_FILE) ECO_PARASITICS= \
-	  $(OPENROAD) -log $(STAGE_DIR)/eco_shift.log $(SCRIPTS)/eco.tcl
+	  $(ECO_OPENROAD) -log $(STAGE_DIR)/eco_shift.log $(SCRIPTS)/eco.tcl
 
 # Fill, database, DEF, netlist, GDS and SPEF
 final: $(STAGE_DIR)/8_final.gds
@@ -85,17 +91,68 @@ $(STAGE_DIR)/8_final.odb $(STAGE_DIR)/8_final.def $(STAGE_DIR)/8_final.v $(STAGE
 	@echo "== final"
 	$(OPENROAD) -log $(STAGE_DIR)/final.log $(SCRIPTS)/final.tcl
 
-# Hand-off views, one session a corner
-views: $(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib
+# Hand-off views, in one folder named after the design
+# Each Liberty model is written in a session of its own. The slow session also
+# writes the abstract and the functional constraints, and a shift-mode session
+# writes the shift constraints and the chain description.
+VIEW = $(VIEWS_DIR)/$(DESIGN_NAME)
+views: $(VIEW).gds $(VIEW).lef $(VIEW).v $(VIEW)_slow.lib $(VIEW)_fast.lib $(VIEW)_slow.spef $(VIEW)_fast.spef \
+  $(VIEW)_func.sdc $(VIEW)_shift.sdc $(VIEW)_scan_chains.txt $(VIEW)_slice_plan.txt $(VIEW)_slice_check.txt
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_slow.lib $(VIEWS_DIR)/$(DESIGN_NAME).lef $(VIEWS_DIR)/$(DESIGN_NAME).sdc &: \
-  $(STAGE_DIR)/views.inputs
+# Copy the layout, the scan netlist and the slice plan
+$(VIEW).gds: $(STAGE_DIR)/8_final.gds
+$(VIEW).v: $(STAGE_DIR)/8_final.v
+$(VIEW)_slice_plan.txt: $(STAGE_DIR)/slice_plan.txt
+$(VIEW).gds $(VIEW).v $(VIEW)_slice_plan.txt:
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Scale the extraction to each corner
+# Sign-off gives the slow and fast corners 1.12 and 0.88 times the nominal
+# capacitance through the SPEF's C_UNIT, and the views follow it.
+SPEF_SCALE_slow = 1.12
+SPEF_SCALE_fast = 0.88
+$(VIEW)_slow.spef $(VIEW)_fast.spef: $(VIEW)_%.spef: $(STAGE_DIR)/8_final.spef
+	@echo "== views, $* SPEF"
+	@mkdir -p $(@D)
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT $(SPEF_SCALE_$*) PF/' $< > $@
+	@grep -q '^\*C_UNIT $(SPEF_SCALE_$*) PF' $@ || { echo "views: no C_UNIT of 1 PF in $<"; exit 1; }
+
+# Write the Liberty models, the abstract and the functional constraints
+$(VIEW)_slow.lib $(VIEW).lef $(VIEW)_func.sdc &: $(STAGE_DIR)/views.inputs $(VIEW)_slow.spef
 	@echo "== views, slow"
 	VIEW_CORNER=slow $(OPENROAD) -log $(STAGE_DIR)/views_slow.log $(SCRIPTS)/views.tcl
 
-$(VIEWS_DIR)/$(DESIGN_NAME)_fast.lib: $(STAGE_DIR)/views.inputs
+$(VIEW)_fast.lib: $(STAGE_DIR)/views.inputs $(VIEW)_fast.spef
 	@echo "== views, fast"
 	VIEW_CORNER=fast $(OPENROAD) -log $(STAGE_DIR)/views_fast.log $(SCRIPTS)/views.tcl
+
+# Trace the chains of the final database, for their inversion
+$(STAGE_DIR)/views_chains/chains.txt: $(STAGE_DIR)/8_final.odb
+	@echo "== views, chain trace"
+	@mkdir -p $(@D)
+	SCAN_DESIGN=$< SCAN_WORK=$(@D) $(OPENROAD) -log $(@D)/chains.log tests/scan/chains.tcl
+
+# Write the shift constraints and the chain description
+$(VIEW)_shift.sdc $(VIEW)_scan_chains.txt &: $(STAGE_DIR)/views.inputs $(VIEW)_slow.spef \
+  $(STAGE_DIR)/views_chains/chains.txt
+	@echo "== views, shift mode"
+	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) -log $(STAGE_DIR)/views_shift.log $(SCRIPTS)/views.tcl
+
+# Run the slice check on the final database
+$(VIEW)_slice_check.txt: $(STAGE_DIR)/8_final.odb $(STAGE_DIR)/slice_plan.txt
+	@echo "== views, slice check"
+	@mkdir -p $(@D)
+	CHECK_DB=$< SLICE_PLAN=$(STAGE_DIR)/slice_plan.txt \
+	  $(OPENROAD) -no_splash -log $(STAGE_DIR)/views_check_slices.log $(SCRIPTS)/check_slices.tcl > $@
+
+# Check each Liberty model against the flat design
+.PHONY: check-liberty check-liberty-slow check-liberty-fast
+check-liberty: check-liberty-slow check-liberty-fast
+
+check-liberty-slow check-liberty-fast: check-liberty-%: $(VIEW)_%.lib $(VIEW)_%.spef
+	@echo "== Liberty check, $*"
+	VIEW_CORNER=$* $(OPENROAD) -log $(STAGE_DIR)/check_liberty_$*.log $(SCRIPTS)/check_liberty.tcl
 
 # Supply feed points for sign-off's drop analysis
 CHIP_STRAP_PITCH ?= 100

@@ -4,7 +4,7 @@ SIGNOFF_STAGE = $(patsubst $(CURDIR)/%,%,$(STAGE_DIR))
 CHECK_DIR = $(STAGE_DIR)/checks
 export SLICE_PLAN ?= $(STAGE_DIR)/slice_plan.txt
 
-OWN_CHECKS = scan-sim xprop measure-slow measure-fast slices
+OWN_CHECKS = scan-sim xprop measure-slow measure-fast slices liberty-slow liberty-fast
 
 .PHONY: signoff signoff-checks bad-inputs
 
@@ -35,6 +35,8 @@ define own_checks
 	$(call step,measure-fast,VIEW_CORNER=fast $(OPENROAD) -log $(STAGE_DIR)/measure_fast.log $(SCRIPTS)/measure.tcl)
 	$(call step,slices,CHECK_DB=$(STAGE_DIR)/8_final.odb $(OPENROAD) -log $(STAGE_DIR)/check_slices.log \
 	  $(SCRIPTS)/check_slices.tcl)
+	$(call step,liberty-slow,VIEW_CORNER=slow $(OPENROAD) -log $(STAGE_DIR)/check_liberty_slow.log $(SCRIPTS)/check_liberty.tcl)
+	$(call step,liberty-fast,VIEW_CORNER=fast $(OPENROAD) -log $(STAGE_DIR)/check_liberty_fast.log $(SCRIPTS)/check_liberty.tcl)
 endef
 
 # Sign off the final layout

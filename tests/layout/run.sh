@@ -27,7 +27,7 @@ fail() {
 }
 
 # Check the tools and the inputs
-for tool in openroad iverilog vvp; do
+for tool in openroad iverilog vvp tclsh; do
     command -v "$tool" >/dev/null || fail "$tool is not installed"
 done
 for name in SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE DESIGN_NAME; do
@@ -35,6 +35,8 @@ for name in SLOW_LIB_FILES FAST_LIB_FILES SDC_FILE DESIGN_NAME; do
 done
 database=$stage_dir/8_final.odb
 [ -s "$database" ] || fail "$database not found"
+model=$stage_dir/views/$DESIGN_NAME/${DESIGN_NAME}_slow.lib
+[ -s "$model" ] || fail "$model not found; run make views"
 export STAGE_DIR=$stage_dir
 work=$stage_dir/bad_inputs
 rm -rf "$work"
@@ -75,6 +77,16 @@ SOURCE_DB=$database FAULT=result_last OUTPUT_NETLIST=$work/result_last_held.v \
 grep '^break_netlist:' "$work/result_last_held.log"
 tests/xprop/run.sh "$work/result_last_held.v" > "$work/xprop.log" 2>&1
 verdict xprop "^FAIL .*m_axis_tlast unknown" $? "$work/xprop.log"
+
+# Check the slow model with one clock-to-output arc 10% slower
+echo "bad_inputs: Liberty check with the arc of m_axis_tdata[0] scaled by 1.1"
+SOURCE_LIB=$model OUTPUT_LIB=$work/scaled_arc_slow.lib PIN='m_axis_tdata[0]' SCALE=1.1 \
+    tclsh tests/layout/scale_arc.tcl > "$work/scale_arc.log" 2>&1 \
+    || fail "cannot write the scaled model, see $work/scale_arc.log"
+grep '^scale_arc:' "$work/scale_arc.log"
+LIBERTY_MODEL=$work/scaled_arc_slow.lib VIEW_CORNER=slow \
+    "${openroad_run[@]}" flow/scripts/check_liberty.tcl > "$work/check_liberty.log" 2>&1
+verdict check_liberty "^FAIL m_axis_tdata\[0\] +rising_edge" $? "$work/check_liberty.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
