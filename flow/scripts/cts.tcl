@@ -133,6 +133,49 @@ clock_tree_synthesis \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Drive each clock's trunk from its pin
+# The builder roots the tree in the die's middle and leaves the wire from the
+# south pin to the root, over 1 mm, to the chip's driver: on the trial placement
+# clk reached the root 0.50 ns late with a 0.67 ns slew. A strong buffer at the
+# pin drives the trunk, with a repeater every 600 um up to the root buffer.
+foreach clock_name {clk lite_clk} {
+  set port_net [[$block findBTerm $clock_name] getNet]
+  set root_pin ""
+  foreach iterm [$port_net getITerms] {
+    if {[string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      set root_pin $iterm
+    }
+  }
+  if {$root_pin eq ""} {
+    error "cts: no root buffer on $clock_name"
+  }
+  set pin_box [[$block findBTerm $clock_name] getBBox]
+  set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  lassign [$root_pin getAvgXY] ok root_x root_y
+  set root_x [ord::dbu_to_microns $root_x]
+  set root_y [ord::dbu_to_microns $root_y]
+  set root_name "[[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]"
+  set before [get_property [sta::find_pin $root_name] arrival_max_rise]
+  insert_buffer -net [sta::find_net [$port_net getName]] -buffer_cell sg13g2_buf_16 \
+    -location [list $pin_x [expr {$pin_y + 20.0}]] -buffer_name ${clock_name}_trunk_0 \
+    -net_name ${clock_name}_trunk_0_net
+  set length [expr {abs($root_x - $pin_x) + abs($root_y - $pin_y)}]
+  set repeaters [expr {int($length / 600.0)}]
+  for {set index 1} {$index <= $repeaters} {incr index} {
+    set fraction [expr {double($index) / ($repeaters + 1)}]
+    set location [list [expr {$pin_x + $fraction * ($root_x - $pin_x)}] [expr {$pin_y + 20.0 + $fraction * ($root_y - $pin_y - 20.0)}]]
+    insert_buffer -load_pins [list [sta::find_pin $root_name]] -buffer_cell sg13g2_buf_16 \
+      -location $location -buffer_name ${clock_name}_trunk_$index -net_name ${clock_name}_trunk_${index}_net
+  }
+  estimate_parasitics -placement
+  puts [format "cts: %s trunk of %.0f um with %d repeaters, root reached at %.3f ns, %.3f ns before" \
+    $clock_name $length $repeaters [get_property [sta::find_pin $root_name] arrival_max_rise] $before]
+}
+
+# The port may now sit on a new net
+set clk_net [[$block findBTerm clk] getNet]
+
 # Collect the register clock pins by instance
 set clock_pin_of {}
 foreach pin [all_registers -clock_pins] {
