@@ -5,7 +5,9 @@ The plan was reviewed against the requirements alone by working concrete cases
 through it. Each row gives the failing case, its severity, the fix now in the
 specification or the reason for none, and the bench run or flow run that covers
 it. Bench runs are named by their ``+test`` argument (``tb/penwortham_pid_tb.sv``).
-Rows C1 to C5 come from a second reading of the plan.
+Rows C1 to C5 come from a second reading of the plan. Rows F1 to F5 come from a
+reading of the plan's floorplan, clock tree and hold sections alone, against the
+requirements, after the track table was stood upright.
 
 .. list-table::
    :header-rows: 1
@@ -164,3 +166,39 @@ Rows C1 to C5 come from a second reading of the plan.
      - Tracks without a table beat are no candidates. A hit index at or above *H*
        keeps zero yields and sets ``HIT``.
      - ``malformed``, ``corners``
+   * - F1
+     - The plan gave the table's box in die coordinates and the extra strap in the
+       core's, so the supply join did not add up, and no strap was named for VSS!.
+     - Moderate
+     - The plan gives every strap over the table in die x, with the bars it joins.
+       The power-grid check of the flow and sign-off's grid and LVS checks judge it.
+     - ``make pdn`` (grid check), sign-off ``grid``, ``lvs``
+   * - F2
+     - The table's pins face the corridor's west end, on Metal2 at an off-grid y
+       origin, so pin access might fail and the corridor's first registers crowd
+       them.
+     - Moderate
+     - The macro's LEF allows R90. The halo keeps cells 20 um off the table, and
+       the router's pin access and zero routing violations are checked on every run.
+     - ``route`` stage (violation count), sign-off ``routing``, ``drc``
+   * - F3
+     - The hit inputs on Metal3 cannot cross the table and loop round its ends,
+       up to 845 um in all, where Metal5 has room for every hit input.
+     - Moderate
+     - Not fixed in this layout: the loops leave the inputs 2.5 ns of setup slack.
+       Moving every west hit pin to Metal5 is listed as open in the README.
+     - ``route`` stage (hit bus nets that leave the corridor)
+   * - F4
+     - Hold repair in shift mode runs last and func timing is not read again; the
+       corners loaded were not stated.
+     - Moderate
+     - Both corners are loaded in every repair session. The route stage and the
+       ECO stage read func mode again after the clock-tree stage's shift session,
+       and sign-off judges both modes at three corners.
+     - sign-off ``slack`` (hold/func and hold/shift at slow, typical and fast)
+   * - F5
+     - The north outputs' 4.35 ns budget against about 2 ns of clock insertion.
+     - None
+     - Port budgets count from the mean clock arrival at the registers, so the
+       insertion delay is not charged to the ports.
+     - sign-off ``slack`` (output paths), ``clocks`` (port skew)

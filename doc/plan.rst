@@ -293,33 +293,48 @@ corners take 1.12 and 0.88 times the nominal values, as sign-off does.
 Each lane's SRAMs sit in a row along one core edge, lane 1 on the north edge (R0,
 pins down) and lane 0 on the south edge (MX, pins up). The list is at the west end
 of each row and the accumulator at the east end. The gap of 585 um between them
-takes the north and south pins. The track table lies just south of the corridor
-(MX, pins up), beside the loader and above the ``s_axis`` pins, 120 um from the west
-edge. Only Metal5 crosses it, so each wire between the two halves passes one of its
-ends. In the middle of the band it sent hundreds of wires round its west end, and
-flush with the west edge 193 wires went round its east end. The channel gives those
-a west path.
+takes the north and south pins.
 
-The table's place follows its data flow. The loader writes it from the ``s_axis``
-pins on the west edge, and the lanes (list starts) and the finaliser (totals) read
-it, so it stays at the west end beside the loader. Three places were judged at
+The track table stands upright against the west edge (R90, pins east), from
+30.24 um to 94.60 um in x and from 335.66 um to 1,120.14 um in y, so that it adds
+no wall between the two halves. Its place follows its data flow: the loader
+writes it from the ``s_axis`` pins, which lie on the west edge below it, and the
+lanes (list starts) and the finaliser (totals) read it from the east. Lying in the
+band south of the corridor it had blocked Metal2 to Metal4 along 784 um, and every
+wire between the halves went round one of its ends. Four places were judged at
 global route by the nets that detour more than 200 um:
 
-================================= ========= =================================
-Place                             Detours   Result
-================================= ========= =================================
-Middle of the band                hundreds  round the west end
-Flush with the west edge (run 4)  120       193 long nets round the east end
-120 um from the west edge         136       longest 522 um; kept
-================================= ========= =================================
+=================================== ========= ======================================
+Place                               Detours   Result
+=================================== ========= ======================================
+Band, middle                        hundreds  round the west end
+Band, flush with the west edge      120       193 long nets round the east end (run 4)
+Band, 120 um from the west edge     136       slow setup -2.00 ns before repair
+Upright on the west edge            101       slow setup -0.89 ns before repair; kept
+=================================== ========= ======================================
 
-Standing the table upright against the west edge (R270, pins east) would take it
-out of the path between the halves. Its supply pins then run east to west on
-Metal4, along Metal5, so only the TopMetal1 straps can reach them. The VDD! band
-(next to the pins) and the VDDARRAY! band (at the far edge) lie 45 um apart within
-the table's 64 um, and the core's straps come one VDD every 68.4 um, so no place
-reaches both. That option needs its own supply straps over the table and has not
-been built.
+The last two figures come from one netlist (cbefb7f) and the same flow. Upright,
+the table lies across the corridor's west end, and the corridor's registers start
+east of it. The hit inputs on Metal5 cross it, and those on Metal3 go round its
+ends, up to 424 um, which leaves them 2.5 ns of setup slack.
+
+The table's supply pins then run east to west on Metal4, along Metal5, so only the
+TopMetal1 straps reach them, through stacked vias. In die coordinates its
+VDDARRAY! bars span x = 30.24 to 49.14 um (the far edge), its VDD! bars 55.78 to
+94.60 um (next to the pins) and its VSS! bars the whole width. The core's straps
+give one VDD every 68.4 um, so no single strap reaches both VDD bands:
+
+============================== ================ =================================
+Strap (TopMetal1, 4 um)        x (um)           Joins
+============================== ================ =================================
+Core VDD                       37.76 to 41.76   VDDARRAY!
+Core VSS                       45.76 to 49.76   VSS!
+Extra VDD                      70.00 to 74.00   VDD!
+Extra VSS                      78.00 to 82.00   VSS!
+============================== ================ =================================
+
+The extra pair runs the die's full height like the others. The grid check found
+every shape of both nets joined on the trial floorplan.
 
 Slices
 ~~~~~~
@@ -340,7 +355,9 @@ Power grid
 Metal1 rails follow the rows and join TopMetal1 straps directly. The straps run
 north to south, 4 um wide, one VDD and one VSS strap every 68.4 um, and they are
 the block's supply pins. Metal5 straps 2 um wide at a 15 um pitch cross each SRAM's
-Metal4 supply pins and join them to TopMetal1. Metal5 stays free for signals
+Metal4 supply pins and join them to TopMetal1. The upright track table has no
+Metal5 straps: its pins join the TopMetal1 straps that cross them directly, one of
+which is an extra pair for it (Floorplan). Metal5 stays free for signals
 elsewhere, and TopMetal2 is left to the chip.
 
 The block draws about 87 mW on the workload at the typical corner. With the grid
