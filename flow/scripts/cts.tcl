@@ -406,6 +406,11 @@ foreach clock_name {clk lite_clk} {
         set tap ""
         set tap_distance inf
         set own [[$buffer findITerm A] getNet]
+        # A leaf behind a clock gate keeps its gate
+        if {[lsearch -exact $candidate_nets $own] < 0} {
+          puts "cts: $buffer_name lies behind a clock gate and is left late"
+          continue
+        }
         foreach net $candidate_nets {
           if {$net eq $own} continue
           set loads [expr {[llength [$net getITerms]] - 1}]
