@@ -126,7 +126,11 @@ dict for {corner file} $spef_files {
 }
 
 # Stop here when nothing is left to repair
-if {[violations] == 0} {
+# A slew or load miss needs the repair too: run 7e kept one SRAM input 8 ps over
+# its slew limit because only slack was read here.
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $electrical slew and load violations"
+if {[violations] == 0 && $electrical == 0} {
   puts "eco: no violation left, the routed database is kept"
   file copy -force $eco_in.odb $eco_out.odb
   file copy -force $eco_in.spef $eco_out.spef
@@ -175,20 +179,27 @@ proc guarded_repair {args} {
 }
 set estimate_source global_routing
 
+# Margins of the repair
+# The stage reads the route stage's extraction scaled to each corner. Run 7's
+# sign-off still found 73 ps of setup and 8 ps of slew at an SRAM input past what
+# the stage had read as met, so setup is repaired 0.1 ns and slew 20% past the
+# limits.
+set eco_setup_margin $::env(ECO_SETUP_MARGIN)
+
 # Repair slew and load first
 # A weak gate left on a long routed net (a nand4_1 into 124 fF, 1.9 ns on route 3's
 # worst path) is mended by buffering, which timing repair alone does not try first.
-guarded_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
+guarded_repair repair_design -slew_margin 20 -cap_margin 10 -verbose
 
 # Repair with sizing and new buffers only
 # Pin swaps, cloning and buffer removal would rewire nets that the router has
 # finished, so they are left out.
-guarded_repair repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+guarded_repair repair_timing -setup -setup_margin $eco_setup_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 guarded_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold buffers at the root of a long net can break the slew limit again
-guarded_repair repair_design -slew_margin 10 -cap_margin 10 -verbose
+guarded_repair repair_design -slew_margin 20 -cap_margin 10 -verbose
 report_slack_eco "after repair"
 
 # Find the new and resized cells
