@@ -15,7 +15,10 @@ Die               2090.88 um x 1393.92 um (2,914,519 um2), width over height 1.5
 Core              17.76 um to 2073.12 um by 18.90 um to 1375.92 um
 Hit corridor      642.41 um to 752.41 um in y, 110 um tall
 Signal layers     Metal1 to Metal5; TopMetal2 is left to the chip
-Supply pins       TopMetal1 straps, north to south, 4 um wide at a 68.4 um pitch
+Supply pins       TopMetal1 straps, north to south, 4 um wide at a 68.4 um pitch,
+                  and one extra pair at x = 70 um and 78 um over the track table
+Track table       Upright on the west edge, x = 30.24 um to 94.60 um,
+                  y = 335.66 um to 1120.14 um
 ================= ==========================================================
 
 The outline follows from 53% starting utilisation of the cells as they enter
@@ -25,8 +28,8 @@ fixed since the RTL freeze at commit a0ccd9f.
 ================ ======== =================================================
 Interface        Edge     Notes
 ================ ======== =================================================
-``s_axis_*``     West     Below the track table, which lies along the west
-                          edge under the hit corridor
+``s_axis_*``     West     Below the track table, which stands upright along
+                          the west edge
 ``hit_in_*``     West     In the hit corridor at mid-height, Metal3 and Metal5
 ``hit_out_*``    East     Opposite ``hit_in_*``
 ``m_axis_*``     North    In the gap between the two north SRAMs
@@ -45,8 +48,54 @@ Clocks
 ``lite_clk`` must be ``clk`` divided by two in the chip's clock generator, with its
 rising edges aligned to every other ``clk`` rising edge at the block's pins. The
 two are timed as one synchronous pair, and the block has no synchroniser between
-them. The block's two clock trees are balanced to each other. Port budgets count
-from the mean clock arrival at the registers of each port.
+them. Port budgets count from the mean clock arrival at the registers of each port,
+so the insertion delays below are already inside the block's budgets. Each clock
+pin drives one ``sg13g2_buf_16`` next to it.
+
+The insertion delays of run 7 (``measure.tcl`` on the routed database, late arrival
+with the SDC's derates) are:
+
+============ ========== ============================ ============================
+Clock        Registers  Slow corner, min/mean/max    Fast corner, min/mean/max
+============ ========== ============================ ============================
+``clk``      7,048      2.659 / 2.978 / 3.314 ns     1.234 / 1.366 / 1.510 ns
+``lite_clk`` 111        3.510 / 3.527 / 3.565 ns     1.503 / 1.511 / 1.528 ns
+============ ========== ============================ ============================
+
+The ``lite_clk`` tree reaches its registers 0.55 ns after the mean of ``clk`` at the
+slow corner, because its balance was set on the placement estimate. The block
+times every transfer between the two clocks with these arrivals, so you need only
+align the two clocks' rising edges at the pins.
+
+Resets
+------
+
+``rst_n`` and ``lite_rst_n`` are asynchronous and enter two-stage synchronisers on
+their own clocks. Hold each low for at least six cycles of its clock
+(:doc:`interface`, Resets). Both must be asserted across the fall of ``test_mode``.
+
+Scan
+----
+
+Every flip-flop is on one of eight chains. Shift holds ``test_mode`` and
+``scan_en`` at 1 and both resets inactive, with both clocks at 25 MHz and aligned.
+
+======= ================ ================= ================ ============
+Chain   Scan in          Scan out          Flip-flops       Clock
+======= ================ ================= ================ ============
+0 to 6  ``scan_in[n]``   ``scan_out[n]``   1,006 to 1,008   ``clk``
+7       ``scan_in[7]``   ``scan_out[7]``   111              ``lite_clk``
+======= ================ ================= ================ ============
+
+No chain inverts. The chain description in the views gives each chain's exact length.
+
+Keep-outs
+---------
+
+The abstract blocks the whole outline on Metal1 to Metal5, so the chip routes
+nothing through the block below TopMetal1. TopMetal1 holds only the block's supply
+straps, which are its supply pins. TopMetal2 is free over the whole block for the
+chip's grid and signals.
 
 Power
 -----
@@ -58,6 +107,33 @@ TopMetal2 straps cross the TopMetal1 pins, with one VDD and one VSS strap every
 100 um in y, the first 50 um above the core's bottom edge. If your grid is sparser,
 the block's drop is larger than the figure in the README. The feed points are
 written by ``make power-sources`` into ``signoff/penwortham_pid.power.toml``.
+
+Views
+-----
+
+``make views`` writes every hand-off view into ``views/penwortham_pid/`` of the
+stage folder:
+
+================================== =================================================================================================
+File                               Contents
+================================== =================================================================================================
+``penwortham_pid.gds``             Layout with fill, as sign-off reads it
+``penwortham_pid.lef``             Abstract: pins on their layers, the outline blocked on Metal1 to Metal5, supply pins on TopMetal1
+``penwortham_pid_slow.lib``        Timing model at 1.08 V, 125 C
+``penwortham_pid_fast.lib``        Timing model at 1.32 V, -40 C
+``penwortham_pid.v``               Final netlist with the scan chains
+``penwortham_pid_scan_chains.txt`` Chain description for test insertion
+``penwortham_pid_slow.spef``       Extraction at the slow corner (fast alike)
+``penwortham_pid_func.sdc``        Constraints of func mode (shift alike)
+``penwortham_pid_slice_plan.txt``  Slice plan
+``penwortham_pid_slice_check.txt`` Slice check on the final database
+================================== =================================================================================================
+
+Each timing model is written in a session with its corner alone, and the Liberty
+check (``check_liberty.tcl``) holds 120 figures of 45 ports to flat timing of the
+block within 30 ps at each corner. On run 7 the largest difference was 27 ps at the
+slow corner and 11 ps at the fast one. The models hold the port budgets as setup,
+hold and clock-to-output arcs with the clock pins' input capacitance.
 
 Sender rules
 ------------

@@ -29,6 +29,11 @@ run 4              dde6739      GDS, sign-off    -3.22      -184           -0.25
 eco 2              36ba8d9      GDS, sign-off    -0.92      -3.5           -0.029    0        0     run 4 with ECO stage
 run 5              c4b5efe      GDS, sign-off    -0.099     -0.19          -0.034    0        0     62,031 cells, 59.8%
 make signoff       f9a410a      GDS, sign-off    -0.69      -22.7          -0.029    0        0     clean checkout, 5 h 4 min
+trial band         52eb226      global route     -2.00      -196.6         -0.463    0        n/a   136 detours, table in band
+trial upright      52eb226+     global route     -0.89      -145.5         -0.149    0        n/a   101 detours, table upright
+run 6b             52eb226+     GDS, sign-off    +0.012     0              -0.056    0        0     table in band, cbefb7f
+run 7              b91b24f      GDS, sign-off    -0.073     -0.073         +0.022    0        0     61,726 cells, 59.6%
+run 7e             623454e      GDS, sign-off    +0.096     0              +0.022    0        0     run 7 with ECO margins
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -51,3 +56,9 @@ change, and ran the kit's main decks only; the hold figure of both is shift mode
 
 Records: ``lanes.rst`` (the lane count), ``trial-place.rst`` (runs 1 to 6 of the
 trial placement, with ``placed_paths.txt`` and ``placed.png``).
+
+The trials, runs 6b, 7 and 7e are recorded in ``fourth-pass.rst``. Both trials ran
+the RTL of cbefb7f to global route, and their figures are the route stage's before
+repair. Run 6b is 52eb226 with the clock-wire estimate of ee85117; run 7 is the
+flow of b91b24f on the RTL of ee85117, and run 7e run 7's routed database through
+the ECO stage of 623454e. Their sign-off left out the RTL checks.
