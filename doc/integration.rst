@@ -105,7 +105,10 @@ per rail is shared between the chip's grid and the block's, because the two drop
 add. The block's figure is computed with the grid fed only where the chip's
 TopMetal2 straps cross the TopMetal1 pins, with one VDD and one VSS strap every
 100 um in y, the first 50 um above the core's bottom edge. If your grid is sparser,
-the block's drop is larger than the figure in the README. The feed points are
+the block's drop is larger than the figure in the README. On run 7 the drop was
+0.075% (0.89 mV) with a feed every 100 um and 0.082% (0.99 mV) with a feed every
+200 um, half as dense, so a chip grid of that pitch leaves the block far inside its
+share. The feed points are
 written by ``make power-sources`` into ``signoff/penwortham_pid.power.toml``.
 
 Views
