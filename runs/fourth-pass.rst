@@ -147,11 +147,18 @@ DRC, LVS, antennas, IR      pass         pass         pass         pass
 =========================== ============ ============ ============ ============
 
 The remaining pin is ``A_REN`` of lane 0's list SRAM, 8 ps over its limit: its
-driver, a ``nor3_1``, follows a ``nor3_1`` that drives 57 fF with a 1.1 ns slew. The
-ECO stage had read no miss there. A second ECO round with sign-off's extraction of
-run 7e kept the database unchanged, because the stage then stopped when setup and
-hold were met; it now also runs for slew and load misses, and that round had not
-finished when this record was written.
+driver, a ``nor3_1``, follows a ``nor3_1`` that drives 57 fF with a 1.1 ns slew.
+
+A second ECO round on run 7e's routed database with sign-off's extraction of run 7e
+(``SIGNOFF_PARASITICS``, run 7f) first kept the database unchanged, because the stage
+stopped whenever setup and hold were met. The stage now also runs for slew and load
+misses. Its second try met no RSZ-0074; the resizer found 5 slew misses within its
+20% margin, resized one cell for setup and added 3 hold buffers (9 cells, 18 nets
+routed again), but left ``A_REN`` as it was. Sign-off of run 7f
+(``runs/run7f-signoff.txt``) gave slow setup +0.185 ns and hold +0.022 ns, and
+``SIGNOFF PARTIAL`` with 21 checks passed and only ``electrical`` open, on the same
+``A_REN`` slew (0.6031 ns). Run 7f is not a make
+target: its input was run 7e's ECO output copied as a routed database.
 
 Not run on these layouts: the RTL checks of sign-off (bench, coverage and mutants
 run in CI), the kit's extra DRC rules, and ``make signoff`` from a clean checkout.

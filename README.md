@@ -43,7 +43,7 @@ Figures from the bench come from the RTL with the kit's SRAM models. Run 7e's si
 
 ## Open
 
-- Lane 0's list SRAM input `A_REN` sees a 0.603 ns slew at the slow corner (limit 0.595 ns). Its driver, a `nor3_1`, follows a `nor3_1` that drives 57 fF with a 1.1 ns slew. The ECO stage, reading the route stage's extraction with a 20% slew margin, left it.
+- Lane 0's list SRAM input `A_REN` sees a 0.603 ns slew at the slow corner (limit 0.595 ns). Its driver, a `nor3_1`, follows a `nor3_1` that drives 57 fF with a 1.1 ns slew. The ECO stage, reading the route stage's extraction with a 20% slew margin, left it, and a second round with sign-off's extraction of run 7e (run 7f) left it too, though its resizer reported slew misses; why it does not repair this SRAM input is not yet known.
 - `make signoff` has not run from a clean checkout of this flow. Its last clean run (f9a410a, `runs/clean-signoff.txt`) was on run 4's flow. Run 7e was built stage by stage: run 7's placement and tree, its route, and an ECO round with this commit's margins on run 7's routed database.
 - The clock-tree stage balances `lite_clk` and the port registers on the placement estimate, which puts `clk` 0.3 to 0.5 ns later than the extraction does. `lite_clk` reaches its registers 0.55 ns after the mean of `clk` at the slow corner, and an early leaf delayed by the stage was in fact late on run 6b. A balance of the port registers in the ECO stage, on the extraction, stopped on EST-0104 at its first new buffer and is not in the flow.
 - The hit inputs on Metal3 cannot cross the upright track table and route round its ends, up to 424 um, with 2.5 ns of setup slack left. Moving every west hit pin to Metal5 would avoid it (design review, F3).
