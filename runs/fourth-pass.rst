@@ -157,7 +157,8 @@ misses. Its second try met no RSZ-0074; the resizer found 5 slew misses within i
 routed again), but left ``A_REN`` as it was. Sign-off of run 7f
 (``runs/run7f-signoff.txt``) gave slow setup +0.185 ns and hold +0.022 ns, and
 ``SIGNOFF PARTIAL`` with 21 checks passed and only ``electrical`` open, on the same
-``A_REN`` slew (0.6031 ns). Run 7f is not a make
+``A_REN`` slew (0.6031 ns). The own checks passed on run 7f too, all seven of
+them, the Liberty check included. Run 7f is not a make
 target: its input was run 7e's ECO output copied as a routed database.
 
 Not run on these layouts: the RTL checks of sign-off (bench, coverage and mutants

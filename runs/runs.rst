@@ -34,7 +34,7 @@ trial upright      52eb226+     global route     -0.89      -145.5         -0.14
 run 6b             52eb226+     GDS, sign-off    +0.012     0              -0.056    0        0     table in band, cbefb7f
 run 7              b91b24f      GDS, sign-off    -0.073     -0.073         +0.022    0        0     61,726 cells, 59.6%
 run 7e             623454e      GDS, sign-off    +0.096     0              +0.022    0        0     run 7 with ECO margins
-run 7f             623454e+     GDS, sign-off    +0.185     0              +0.022    0        0     second ECO round on 7e
+run 7f             623454e      GDS, sign-off    +0.185     0              +0.022    0        0     second ECO round on 7e
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
