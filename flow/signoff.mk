@@ -6,7 +6,7 @@ export SLICE_PLAN ?= $(STAGE_DIR)/slice_plan.txt
 
 OWN_CHECKS = scan-sim xprop measure-slow measure-fast slices liberty-slow liberty-fast
 
-.PHONY: signoff signoff-checks bad-inputs
+.PHONY: signoff signoff-checks bad-inputs extra-drc
 
 # Run one step and keep its verdict, so that every step runs
 define step
@@ -59,3 +59,15 @@ signoff-checks:
 # Each own check on a bad input that it must reject
 bad-inputs:
 	tests/layout/run.sh $(STAGE_DIR)
+
+# The kit's extra DRC rules on the final layout
+# Sign-off leaves them out above 10,000 cells, as a release does, and they take
+# about 2.8 hours on this die. A copy of the configuration with them on is written
+# into the stage folder, under the design's name, and only drc runs.
+EXTRA_DRC_DIR = $(STAGE_DIR)/extra_drc
+extra-drc: final
+	@mkdir -p $(EXTRA_DRC_DIR)
+	sed 's/^extra_rules = false$$/extra_rules = true/' signoff/penwortham_pid.toml > $(EXTRA_DRC_DIR)/penwortham_pid.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/penwortham_pid.toml
+	signoff run $(EXTRA_DRC_DIR)/penwortham_pid.toml -j $(NUM_CORES) -D stage=$(SIGNOFF_STAGE) --only drc \
+	  --out build/signoff_extra_drc/penwortham_pid

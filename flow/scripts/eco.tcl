@@ -76,6 +76,164 @@ proc report_slack_eco {label} {
   }
 }
 
+# Pins whose slew is past a share of their limit
+# Each net that feeds a macro input, and each net with a pin over its limit, is
+# read by report_check_types, one row a pin. The result holds pin, limit, slew
+# and the net's driver for every pin whose slew exceeds share times its limit. A
+# row that does not parse stops the stage.
+proc slew_candidates {share} {
+  set nets {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ne "CLOCK"} {
+        set net [get_nets -of_objects [sta::find_pin [$iterm getName]]]
+        dict set nets [get_full_name $net] $net
+      }
+    }
+  }
+  foreach row [slew_rows {}] {
+    set net [get_nets -quiet -of_objects [sta::find_pin [lindex $row 0]]]
+    if {$net ne ""} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  set result {}
+  dict for {name net} $nets {
+    foreach row [slew_rows $net] {
+      lassign $row pin limit slew
+      if {$slew > $share * $limit} {
+        lappend result [list $pin $limit $slew [net_driver $net]]
+      }
+    }
+  }
+  return $result
+}
+
+# Rows of report_check_types -max_slew: the violators, or every pin of a net
+proc slew_rows {net} {
+  sta::redirect_string_begin
+  if {$net eq ""} {
+    report_check_types -max_slew -violators -digits 4
+  } else {
+    report_check_types -max_slew -net $net -digits 4
+  }
+  set text [sta::redirect_string_end]
+  set rows {}
+  foreach line [split $text "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || $line eq "max slew" || [string match "Pin *Limit*Slew*Slack" $line]
+        || [regexp {^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+\((MET|VIOLATED)\)$} $line \
+            -> pin limit slew slack]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    lappend rows [list $pin $limit $slew]
+  }
+  return $rows
+}
+
+# The instance that drives a net, or an empty string for a port
+proc net_driver {net} {
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {[get_property $pin direction] eq "output"} {
+      return [[sta::sta_to_db_pin $pin] getInst]
+    }
+  }
+  return ""
+}
+
+# The next drive strength of a standard cell that the flow may use
+proc next_size {master} {
+  if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+    return ""
+  }
+  set sizes {}
+  foreach cell [get_lib_cells -quiet ${stem}*] {
+    set name [get_name $cell]
+    if {[regexp "^[string map {. \\.} $stem](\[0-9\]+)\$" $name -> other] && $other > $size} {
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        lappend sizes $other
+      }
+    }
+  }
+  if {$sizes eq ""} {
+    return ""
+  }
+  return $stem[lindex [lsort -integer $sizes] 0]
+}
+
+# Size up or buffer the drivers of slew misses that repair_design leaves
+# Runs 7e and 7f kept lane 0's list input A_REN 8 ps over its 0.5952 ns limit:
+# repair_design found the miss but neither resized nor buffered its driver, a
+# nor3_1 whose own input arrives with a 1.12 ns slew. One size up (nor3_2) brings
+# the pin to 0.34 ns. Each driver of a pin past 80% of its limit, the margin of
+# repair_design here, goes up one size a round, for up to three rounds. A driver
+# with no larger size (o21ai_1 on the list's addresses, 0.53 ns in run 7f) gets a
+# buf_4 beside it that drives the net's loads.
+proc repair_driver_slew {} {
+  set buffered {}
+  for {set round 1} {$round <= 3} {incr round} {
+    set candidates [slew_candidates 0.8]
+    puts "eco: slew round $round, [llength $candidates] pins past 80% of their limit"
+    if {$candidates eq ""} {
+      return
+    }
+    set changed {}
+    foreach candidate $candidates {
+      lassign $candidate pin limit slew driver
+      if {$driver eq ""} {
+        puts "eco: $pin at $slew ns (limit $limit ns) is driven by a port"
+        continue
+      }
+      set name [$driver getName]
+      if {[dict exists $changed $name]} continue
+      set master [[$driver getMaster] getName]
+      if {[$driver isFixed] || [$driver getPlacementStatus] eq "FIRM" || [[$driver getMaster] isBlock]} {
+        puts "eco: $pin at $slew ns (limit $limit ns): driver $name ($master) is fixed"
+        continue
+      }
+      set bigger [next_size $master]
+      if {$bigger ne ""} {
+        puts "eco: $pin at $slew ns (limit $limit ns): $name from $master to $bigger"
+        replace_cell $name $bigger
+      } elseif {![dict exists $buffered $name]} {
+        set net [get_nets -of_objects [sta::find_pin $pin]]
+        lassign [$driver getLocation] x y
+        set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        # Named after the round, such as eco_func_slew_buf_0, to which
+        # insert_buffer appends a number of its own
+        regsub {^[0-9]+_} [file tail $::eco_out] {} round_name
+        set index 0
+        while {[$::block findInst ${round_name}_slew_buf_$index] ne "NULL"
+               || [dict exists $buffered index,$index]} {
+          incr index
+        }
+        dict set buffered index,$index 1
+        set prefix ${round_name}_slew
+        puts "eco: $pin at $slew ns (limit $limit ns): $name ($master) gets buffer ${prefix}_buf_$index"
+        insert_buffer -net $net -buffer_cell sg13g2_buf_4 -location $location \
+          -buffer_name ${prefix}_buf_$index -net_name ${prefix}_net_$index
+        dict set buffered $name 1
+      } else {
+        puts "eco: $pin at $slew ns (limit $limit ns): driver $name ($master) is buffered already"
+        continue
+      }
+      dict set changed $name 1
+    }
+    if {[dict size $changed] == 0} {
+      return
+    }
+  }
+  puts "eco: [llength [slew_candidates 0.8]] pins still past 80% of their limit"
+}
+
 proc violations {} {
   set count 0
   foreach corner {slow fast} {
@@ -128,9 +286,12 @@ dict for {corner file} $spef_files {
 # Stop here when nothing is left to repair
 # A slew or load miss needs the repair too: run 7e kept one SRAM input 8 ps over
 # its slew limit because only slack was read here.
+# A pin near its slew limit counts too, since sign-off's extraction reads a
+# little apart from the route stage's.
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $electrical slew and load violations"
-if {[violations] == 0 && $electrical == 0} {
+set near_slew [llength [slew_candidates 0.8]]
+puts "eco: $electrical slew and load violations, $near_slew pins past 80% of their slew limit"
+if {[violations] == 0 && $electrical == 0 && $near_slew == 0} {
   puts "eco: no violation left, the routed database is kept"
   file copy -force $eco_in.odb $eco_out.odb
   file copy -force $eco_in.spef $eco_out.spef
@@ -190,6 +351,7 @@ set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 # A weak gate left on a long routed net (a nand4_1 into 124 fF, 1.9 ns on route 3's
 # worst path) is mended by buffering, which timing repair alone does not try first.
 guarded_repair repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_driver_slew
 
 # Repair with sizing and new buffers only
 # Pin swaps, cloning and buffer removal would rewire nets that the router has
@@ -200,6 +362,7 @@ guarded_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold buffers at the root of a long net can break the slew limit again
 guarded_repair repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_driver_slew
 report_slack_eco "after repair"
 
 # Find the new and resized cells
