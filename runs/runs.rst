@@ -35,6 +35,7 @@ run 6b             52eb226+     GDS, sign-off    +0.012     0              -0.05
 run 7              b91b24f      GDS, sign-off    -0.073     -0.073         +0.022    0        0     61,726 cells, 59.6%
 run 7e             623454e      GDS, sign-off    +0.096     0              +0.022    0        0     run 7 with ECO margins
 run 7f             623454e      GDS, sign-off    +0.185     0              +0.022    0        0     second ECO round on 7e
+run 7h             74ab3c5      GDS, sign-off    +0.185     0              +0.022    0        0     7f with the slew repair
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -63,3 +64,7 @@ the RTL of cbefb7f to global route, and their figures are the route stage's befo
 repair. Run 6b is 52eb226 with the clock-wire estimate of ee85117; run 7 is the
 flow of b91b24f on the RTL of ee85117, and run 7e run 7's routed database through
 the ECO stage of 623454e. Their sign-off left out the RTL checks.
+
+Run 7h is recorded in ``fifth-pass.rst``: run 7f's routed database through the ECO
+stage of 74ab3c5 with run 7f's sign-off extraction. Its sign-off left out the RTL
+checks.

@@ -1,0 +1,80 @@
+Fifth pass: the last slew miss, and sign-off from a clean checkout
+==================================================================
+
+Run 7e (the flow of 623454e) met setup, hold, port skew and every deck at sign-off,
+and missed one electrical item. This pass found why the ECO stage left it, put a
+fix into the stage, tried it on run 7f's routed database (run 7h), and then ran
+``make signoff`` from a clean checkout.
+
+The slew at lane 0's list ``A_REN``
+-----------------------------------
+
+Sign-off's report of run 7e and run 7f (``electrical``, slow corner)::
+
+   Pin                                        Limit        Slew       Slack
+   g_lane[0].u_lane/u_list.u_macro/A_REN    0.595200    0.603060   -0.007860 (VIOLATED)
+
+The limit is the SRAM's own (``max_transition`` of 0.5952 ns on every input of
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` at the slow corner). The pin's driver and the
+stage ahead of it, from the slow corner with run 7f's sign-off extraction::
+
+   Cap    Slew   Delay    Time   Description
+   0.06    1.12   1.01    7.93 ^ g_lane[0].u_lane/_24573_/Y (sg13g2_nor3_1)
+           1.12   0.01    7.94 ^ g_lane[0].u_lane/_24574_/C (sg13g2_nor3_1)
+   0.02    0.34   0.45    8.39 v g_lane[0].u_lane/_24574_/Y (sg13g2_nor3_1)
+
+(the falling edge; the rising edge at the pin is the 0.603 ns one). The ECO stage's
+``repair_design``, with a 20% slew margin, reported the miss and four more pins
+past the margin, and then changed nothing in either round::
+
+   [INFO RSZ-0034] Found 5 slew violations.
+
+Its log shows 0 resized and 0 buffers over 61,783 nets. The slew at the pin comes
+mostly from the 1.12 ns at the driver's input, which the resizer's driver sizing
+does not weigh, and no wire is long enough for it to buffer. Tried by hand on run
+7f's final database: ``nor3_1`` to ``nor3_2`` at ``_24573_`` gave 0.578 ns, and at
+``_24574_`` (the driver) 0.344 ns.
+
+The fix (74ab3c5): after each ``repair_design``, the ECO stage reads every net into
+a macro input, and every net with a pin over its limit, from ``report_check_types
+-max_slew``. The driver of each pin past 80% of its limit goes up one drive
+strength, for up to three rounds; a driver with no larger size (the list's address
+drivers are ``o21ai_1``) gets a ``buf_4`` beside it that drives the net's loads. A
+report line that does not parse stops the stage. A pin past 80% also starts the
+stage when setup, hold and the limits are met.
+
+Run 7h
+------
+
+Run 7h is run 7f's routed database (``7_eco``) taken as the routed input of the
+ECO stage of 74ab3c5, with run 7f's sign-off extraction, and then the final stage.
+It was assembled by hand, as runs 7e and 7f were. The stage's own lines::
+
+   eco: 1 slew and load violations, 5 pins past 80% of their slew limit
+   eco: g_lane[0].u_lane/u_list.u_macro/A_ADDR[0] at 0.5298 ns (limit 0.5952 ns): g_lane\[0\].u_lane/_22809_ (sg13g2_o21ai_1) gets buffer eco_func_slew_buf_0
+   eco: g_lane[0].u_lane/u_list.u_macro/A_ADDR[1] at 0.5221 ns (limit 0.5952 ns): g_lane\[0\].u_lane/_22800_ (sg13g2_o21ai_1) gets buffer eco_func_slew_buf_1
+   eco: g_lane[0].u_lane/u_list.u_macro/A_ADDR[8] at 0.4829 ns (limit 0.5952 ns): g_lane\[0\].u_lane/_24563_ (sg13g2_o21ai_1) gets buffer eco_func_slew_buf_2
+   eco: g_lane[0].u_lane/u_list.u_macro/A_REN at 0.6031 ns (limit 0.5952 ns): g_lane\[0\].u_lane/_24574_ from sg13g2_nor3_1 to sg13g2_nor3_2
+   eco: g_lane[0].u_lane/u_list.u_macro/A_MEN at 0.4779 ns (limit 0.5952 ns): g_lane\[0\].u_lane/_24575_ from sg13g2_a21oi_1 to sg13g2_a21oi_2
+   eco: slew round 2, 0 pins past 80% of their limit
+   eco: 5 new or resized cells
+   eco: 12 nets to route again
+   eco: 0 routing violations, 0 antenna violations after 0 antenna rounds
+
+Slew at the slow corner, each read with the run's own sign-off extraction:
+
+=============================== ============ ============
+Pin of lane 0's list SRAM       Run 7f (ns)  Run 7h (ns)
+=============================== ============ ============
+``A_REN`` (limit 0.5952)        0.6031       0.3325
+``A_MEN``                       0.4779       0.3848
+``A_ADDR[0]``                   0.5298       0.0798
+``A_ADDR[1]``                   0.5221       0.0838
+``A_ADDR[8]``                   0.4829       0.0805
+Pins over a slew limit          1            0
+=============================== ============ ============
+
+Sign-off on run 7h (``--only`` the layout and timing checks, as for runs 7e and 7f;
+``runs/run7h-signoff.txt``) passed 21 of 22 checks. ``electrical`` passed all 20 of
+its items and failed only on its pending row, which nothing failed under any more,
+so the row was removed. Setup +0.185 ns and hold +0.022 ns, as in run 7f.
