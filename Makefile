@@ -29,7 +29,7 @@ define fingerprint
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-SYNTH_SETTINGS = LANES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_HIERARCHICAL SYNTH_KEEP_MODULES \
+SYNTH_SETTINGS = LANES VERILOG_TOP_PARAMS SYNTH_HDL_FRONTEND SYNTH_SLANG_ARGS SYNTH_HIERARCHICAL SYNTH_KEEP_MODULES \
   ABC_AREA ABC_CLOCK_PERIOD_IN_PS ADDITIONAL_LIBS DONT_USE_CELLS
 FLOORPLAN_SETTINGS = REMOVE_ABC_BUFFERS CORE_UTILIZATION DIE_ASPECT_RATIO CORE_MARGIN MACRO_HALO TABLE_PLACE TABLE_CHANNEL DIE_WIDTH DIE_HEIGHT \
   HIT_CORRIDOR MIN_ROUTING_LAYER MAX_ROUTING_LAYER TIE_SEPARATION ADDITIONAL_LEFS
@@ -37,7 +37,7 @@ SCAN_SETTINGS = SCAN_CHAINS
 PLACE_SETTINGS = PLACE_DENSITY SLICE_GAP SLICE_CHUNK SLICE_CHUNK_GAP SETUP_SLACK_MARGIN SCAN_CHAINS
 
 $(STAGE_DIR)/synth.inputs: FORCE
-	$(call fingerprint,design.json $(VERILOG_FILES),$(SYNTH_SETTINGS))
+	$(call fingerprint,design.json $(VERILOG_FILES) $(SCRIPTS)/array_names.py,$(SYNTH_SETTINGS))
 
 $(STAGE_DIR)/floorplan.inputs: $(STAGE_DIR)/synth.v FORCE
 	$(call fingerprint,$(STAGE_DIR)/synth.v $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/floorplan.tcl,$(FLOORPLAN_SETTINGS))
@@ -53,6 +53,7 @@ $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/3_pdn.odb FORCE
 
 # Synthesis
 synth: $(STAGE_DIR)/synth.v
+SRAM_CELLS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Lint with a port-only model of the clock-gate cell, because Verilator cannot
 # read the kit's cell models
@@ -63,7 +64,12 @@ $(STAGE_DIR)/synth.v: $(STAGE_DIR)/synth.inputs
 	  --top-module $(DESIGN_NAME) -GLANES=$(LANES) $(VERILOG_FILES) $(STAGE_DIR)/lint_cells.v $(SRAM_DIR)/verilog/*.v
 	@echo "== synth, LANES=$(LANES)"
 	$(MAKE) -C $(FLOW_HOME) --no-print-directory DESIGN_CONFIG=$(CURDIR)/flow/config.mk clean_synth synth
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	@echo "== synth, array register names"
+	yosys -q -l $(STAGE_DIR)/arrays.log -p "read_slang -D SYNTHESIS --compat=vcs --ignore-assertions \
+	  $(foreach cell,sg13g2_slgcp_1 $(SRAM_CELLS),--blackboxed-module $(cell)) \
+	  --top $(DESIGN_NAME) -G LANES=$(LANES) $(VERILOG_FILES) $(STAGE_DIR)/lint_cells.v $(SRAM_DIR)/verilog/*.v; \
+	  hierarchy -top $(DESIGN_NAME); proc; flatten; memory_collect; write_json $(STAGE_DIR)/arrays.json"
+	python3 $(SCRIPTS)/array_names.py $(STAGE_DIR)/arrays.json $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Floorplan, scan replacement, power grid, placement
 floorplan: $(STAGE_DIR)/1_floorplan.odb

@@ -33,6 +33,14 @@ export CORNERS = slow fast
 
 # Synthesis
 export SYNTH_HDL_FRONTEND = slang
+
+# Unpacked arrays become registers, not memories
+# With implicit memories, Yosys merged the elements of small arrays (the loader's
+# per-lane last_start, the lane's delta) into wide words and named their
+# registers after those, last_start[0][9] for lane 1's bit 0, and sign-off's rtl
+# check paired 748 registers wrongly. Without them each array is one vector, and
+# flow/scripts/array_names.py names each of its registers after its element.
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SYNTH_HIERARCHICAL = 0
 
