@@ -78,3 +78,50 @@ Sign-off on run 7h (``--only`` the layout and timing checks, as for runs 7e and 
 ``runs/run7h-signoff.txt``) passed 21 of 22 checks. ``electrical`` passed all 20 of
 its items and failed only on its pending row, which nothing failed under any more,
 so the row was removed. Setup +0.185 ns and hold +0.022 ns, as in run 7f.
+
+The rtl check
+-------------
+
+The rtl check (the final netlist against the RTL) had last run on the clean
+checkout of f9a410a, where it passed. Run on run 7h (``--only rtl``, 132 s) it
+failed::
+
+   fail registers: 748 of 7207 registers' next states differ from the RTL: u_loader.last_start[0][0],
+     u_loader.last_start[0][1], u_loader.last_start[0][2], u_loader.last_start[0][3], u_loader.last_start[0][4] and 743 more
+   fail macros: 36 of 1470 macro inputs differ from the RTL: u_track_table.u_sram.u_macro/A_ADDR[0], ...
+   note: 90 registers of the RTL have no partner: g_lane[1].u_lane.upd_delta[30], ...
+   note: 21 registers of the final netlist have no partner: u_loader.have_track[0][1], u_loader.last_start[0][10], ...
+
+Run 7h's netlist is the current RTL's: a clean synthesis of main gives the same
+``synth.v`` apart from the source paths in its attributes. The cause is in the
+register names. With implicit memories, Yosys took the small unpacked arrays as
+memories and merged their elements into wide words before mapping them to
+registers, so the loader's ``last_start [LANES]`` became one word of 18 live bits,
+``last_start[0][0]`` to ``last_start[0][17]``, of which bit 9 is lane 1's bit 0.
+The check paired registers by these names (``last_start[0][9]`` with the RTL's
+lane 0 bit 9), found them different, and everything that reads them differed or
+stayed unpaired. The lane's ``delta`` and ``delta_sum`` and the argmax's ``gain``
+were merged the same way.
+
+Two forms were tried on a floorplan of the new netlist, with the check alone
+(``--only rtl``):
+
+=========================================== ============ ============== ===========
+Synthesis                                   Differ       Not decided    Verdict
+=========================================== ============ ============== ===========
+Implicit memories (run 7h's netlist)        748 + 36     122            fail
+``--no-implicit-memories`` alone            236 + 12     117            fail
+``--no-implicit-memories`` and names        0            0              pass, 62 s
+=========================================== ============ ============== ===========
+
+Without implicit memories each array is one vector, named by its bits
+(``pipe_first[9]`` for element 1 of ``pipe_first[1:10]``), which still collides
+with the RTL's element names for arrays of one-bit elements. ca56545 therefore
+also renames each such register after its element, ``<array>[element][bit]``:
+``flow/scripts/array_names.py`` takes each array's first element, element count
+and width from a read of the RTL with memories on, and maps bit ``j`` of the
+vector to element ``first + count - 1 - j / width`` (slang puts the left element in
+the top bits, and every array of the RTL runs upwards). It renamed 1,120 registers
+of 29 arrays; equiv passed on the same floorplan. The netlist changes (flip-flops
+with a synchronous reset, where the memories had none), so the flow runs again
+from synthesis.
