@@ -52,14 +52,14 @@ them. Port budgets count from the mean clock arrival at the registers of each po
 so the insertion delays below are already inside the block's budgets. Each clock
 pin drives one ``sg13g2_buf_16`` next to it.
 
-The insertion delays of run 7 (``measure.tcl`` on the routed database, late arrival
+The insertion delays of run 8 (``measure.tcl`` on the routed database, late arrival
 with the SDC's derates) are:
 
 ============ ========== ============================ ============================
 Clock        Registers  Slow corner, min/mean/max    Fast corner, min/mean/max
 ============ ========== ============================ ============================
-``clk``      7,048      2.659 / 2.978 / 3.314 ns     1.234 / 1.366 / 1.510 ns
-``lite_clk`` 111        3.510 / 3.527 / 3.565 ns     1.503 / 1.511 / 1.528 ns
+``clk``      7,048      2.671 / 3.024 / 3.451 ns     1.245 / 1.395 / 1.572 ns
+``lite_clk`` 111        3.556 / 3.576 / 3.619 ns     1.521 / 1.531 / 1.551 ns
 ============ ========== ============================ ============================
 
 The ``lite_clk`` tree reaches its registers 0.55 ns after the mean of ``clk`` at the
@@ -83,7 +83,7 @@ Every flip-flop is on one of eight chains. Shift holds ``test_mode`` and
 ======= ================ ================= ================ ============
 Chain   Scan in          Scan out          Flip-flops       Clock
 ======= ================ ================= ================ ============
-0 to 6  ``scan_in[n]``   ``scan_out[n]``   1,006 to 1,008   ``clk``
+0 to 6  ``scan_in[n]``   ``scan_out[n]``   1,005 to 1,008   ``clk``
 7       ``scan_in[7]``   ``scan_out[7]``   111              ``lite_clk``
 ======= ================ ================= ================ ============
 
@@ -105,10 +105,11 @@ per rail is shared between the chip's grid and the block's, because the two drop
 add. The block's figure is computed with the grid fed only where the chip's
 TopMetal2 straps cross the TopMetal1 pins, with one VDD and one VSS strap every
 100 um in y, the first 50 um above the core's bottom edge. If your grid is sparser,
-the block's drop is larger than the figure in the README. On run 7 the drop was
-0.075% (0.89 mV) with a feed every 100 um and 0.082% (0.99 mV) with a feed every
-200 um, half as dense, so a chip grid of that pitch leaves the block far inside its
-share. The feed points are
+the block's drop is larger than the figure in the README. On run 8 the drop was
+0.082% (0.98 mV) on VDD and 0.080% (0.96 mV) on VSS with a feed every 100 um. On
+run 7 it was 0.075% (0.89 mV) with a feed every 100 um and 0.082% (0.99 mV) with a
+feed every 200 um, half as dense, so a chip grid of that pitch leaves the block far
+inside its share. The feed points are
 written by ``make power-sources`` into ``signoff/penwortham_pid.power.toml``.
 
 Views
@@ -134,7 +135,7 @@ File                               Contents
 
 Each timing model is written in a session with its corner alone, and the Liberty
 check (``check_liberty.tcl``) holds 120 figures of 45 ports to flat timing of the
-block within 30 ps at each corner. On run 7 the largest difference was 27 ps at the
+block within 30 ps at each corner. On run 8 the largest difference was 28 ps at the
 slow corner and 11 ps at the fast one. The models hold the port budgets as setup,
 hold and clock-to-output arcs with the clock pins' input capacitance.
 

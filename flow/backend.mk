@@ -157,6 +157,17 @@ check-liberty-slow check-liberty-fast: check-liberty-%: $(VIEW)_%.lib $(VIEW)_%.
 	@echo "== Liberty check, $*"
 	VIEW_CORNER=$* $(OPENROAD) -log $(STAGE_DIR)/check_liberty_$*.log $(SCRIPTS)/check_liberty.tcl
 
+# Release views
+# The abstract and the two timing models of a release are committed under
+# release/VERSION. Sign-off's rebuilt check holds them to the views that each run
+# builds, so a release is made from the layout that it describes.
+RELEASE ?= 1.0
+RELEASE_DIR = release/$(RELEASE)
+.PHONY: release-views
+release-views: $(VIEW).lef $(VIEW)_slow.lib $(VIEW)_fast.lib
+	@mkdir -p $(RELEASE_DIR)
+	cp $^ $(RELEASE_DIR)/
+
 # Supply feed points for sign-off's drop analysis
 CHIP_STRAP_PITCH ?= 100
 power-sources: $(STAGE_DIR)/3_pdn.odb

@@ -125,3 +125,74 @@ the top bits, and every array of the RTL runs upwards). It renamed 1,120 registe
 of 29 arrays; equiv passed on the same floorplan. The netlist changes (flip-flops
 with a synchronous reset, where the memories had none), so the flow runs again
 from synthesis.
+
+Run 8: ``make signoff`` from a clean checkout
+----------------------------------------------
+
+Run 8 is ``make signoff`` (``NUM_CORES`` = 8) on a clean clone of ca56545 with an
+empty build folder: the synthesis of ca56545, and the flow of 74ab3c5 from the
+floorplan on. It took 107 min 37 s (05:04:41 to 06:52:18 UTC) and ended with::
+
+   SIGNOFF PASS penwortham_pid: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+followed by all seven own checks: the scan shift through every chain, the
+four-state check, ``measure.tcl`` at the slow and fast corners, the slice check and
+the Liberty check at both corners (``runs/run8-signoff.txt``).
+
+The stages' own figures on the way:
+
+=============================== ======================== =========================
+Stage                           Slow setup (ns)          Hold (ns)
+=============================== ======================== =========================
+Clock tree, after repair        +0.001                   +0.051
+Global route, before repair     -0.896 (842 endpoints)   -0.059
+Global route, after repair      -0.422 (299 endpoints)   +0.054
+Detailed route, extracted       -0.067 (one endpoint)    -0.138
+ECO, func round, after routing  +0.295                   +0.026
+Sign-off                        +0.055                   +0.015 (fast, shift)
+=============================== ======================== =========================
+
+Repair at global route stopped at -0.422 ns on the sequencer's 64 track-gain
+registers, which a weak ``a21oi_1`` reached over 0.11 pF (1.47 ns of slew) in the
+route stage's estimate. After detailed routing, the route stage's extraction left
+one endpoint at -0.067 ns, and the ECO stage's func round (route stage's extraction, scaled per corner)
+repaired the last endpoint and the hold misses with 239 new or resized cells and
+482 rerouted nets, 0 router and 0 antenna violations after one antenna round. Its
+slew repair sized or buffered the drivers of three SRAM inputs.
+
+Sign-off's worst setup path (``runs/run8-paths.txt``) runs from the loader's
+``track_present`` through lane 1's walk to ``candidate_end``, +0.055 ns. It carries
+three hold delay cells (``dlygate4sd3_1``, 2.0 ns in all) from hold repair; setup is
+met with them, and why hold repair chose this path's gates was not looked into.
+
+============================= ============================== ==============================
+Figure                        Run 7e (623454e, stage by      Run 8 (clean checkout,
+                              stage)                         ca56545)
+============================= ============================== ==============================
+Slow setup                    +0.096 ns                      +0.055 ns
+Hold                          +0.022 ns                      +0.015 ns
+Port skew, ``clk``, slow      0.285 ns                       0.398 ns
+Clock slew, typical           99 ps                          96 ps
+Slew at lane 0's ``A_REN``    0.603 ns (limit 0.595)         under 0.454 ns (worst input,
+                                                             ``A_ADDR[0]``)
+``rtl`` check                 fails (run 7h's netlist)       passes, 6 of 6
+Cells after routing           61,730                         61,914
+Logic cells (no buffers)      43,220                         43,519
+Power, typical, workload      87.7 mW                        87.3 mW
+Static drop, VDD              0.075%                         0.082% (0.98 mV)
+Lines, branches covered       99.8%, 99.6% (9c24026)         99.80%, 99.61%
+Mutants caught                29 of 30, 18 of 20 (9c24026)   29 of 30, 18 of 20
+Verdict                       SIGNOFF FAIL (electrical)      SIGNOFF PASS
+============================= ============================== ==============================
+
+``measure.tcl`` on run 8:
+
+============ ========== ============================ ============================
+Clock        Registers  Slow corner, min/mean/max    Fast corner, min/mean/max
+============ ========== ============================ ============================
+``clk``      7,048      2.671 / 3.024 / 3.451 ns     1.245 / 1.395 / 1.572 ns
+``lite_clk`` 111        3.556 / 3.576 / 3.619 ns     1.521 / 1.531 / 1.551 ns
+============ ========== ============================ ============================
+
+The Liberty check held 120 figures of each model to flat timing within 30 ps; the
+largest differences were 28 ps at the slow corner and 11 ps at the fast one.

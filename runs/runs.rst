@@ -36,6 +36,7 @@ run 7              b91b24f      GDS, sign-off    -0.073     -0.073         +0.02
 run 7e             623454e      GDS, sign-off    +0.096     0              +0.022    0        0     run 7 with ECO margins
 run 7f             623454e      GDS, sign-off    +0.185     0              +0.022    0        0     second ECO round on 7e
 run 7h             74ab3c5      GDS, sign-off    +0.185     0              +0.022    0        0     7f with the slew repair
+run 8              ca56545      make signoff     +0.055     0              +0.015    0        0     clean checkout, PASS, 108 min
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -68,3 +69,7 @@ the ECO stage of 623454e. Their sign-off left out the RTL checks.
 Run 7h is recorded in ``fifth-pass.rst``: run 7f's routed database through the ECO
 stage of 74ab3c5 with run 7f's sign-off extraction. Its sign-off left out the RTL
 checks.
+
+Run 8 is ``make signoff`` on a clean checkout of ca56545 (``fifth-pass.rst``,
+``run8-signoff.txt``, ``run8-paths.txt``, ``run8-units.png``). Its sign-off ran
+every check and gave ``SIGNOFF PASS``.
