@@ -19,6 +19,20 @@ gds = "$stage/8_final.gds"
 # out above 10,000 cells. They ran on route 3 and passed (runs/second-pass.rst).
 extra_rules = false
 
+# Views of release 1.0, copied by make release-views from run 8; each run's own
+# views must equal them
+[[rebuilt]]
+committed = "release/1.0/penwortham_pid.lef"
+built = "$stage/views/penwortham_pid/penwortham_pid.lef"
+
+[[rebuilt]]
+committed = "release/1.0/penwortham_pid_slow.lib"
+built = "$stage/views/penwortham_pid/penwortham_pid_slow.lib"
+
+[[rebuilt]]
+committed = "release/1.0/penwortham_pid_fast.lib"
+built = "$stage/views/penwortham_pid/penwortham_pid_fast.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

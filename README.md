@@ -6,6 +6,10 @@
 
 The design is **signed off**: `make signoff` on a clean checkout of ca56545 (run 8, pictured) gave `SIGNOFF PASS` for `penwortham_pid`, with every check run (30 passed; `frozen`, `rebuilt`, `levels` and `faults` have nothing to judge), and the project's own checks all passed. It took 108 minutes on 8 cores. `runs/fifth-pass.rst` records the pass that closed it, and `runs/run8-signoff.txt` the run's own lines.
 
+## Release 1.0
+
+Release 1.0 is the layout of run 8. Its abstract and two timing models are committed in `release/1.0/` and listed under `[[rebuilt]]` in `signoff/penwortham_pid.toml`, so every sign-off run holds the views that it rebuilds to them; the other views (GDS, scan netlist, extraction, constraints, chain description, slice plan and check) build with `make views` (`doc/integration.rst`, Views). `runs/signoff.csv` holds run 8's figures (`signoff run --record` on run 8). The kit's extra DRC rules have not yet run to completion on this layout.
+
 ## Outline and RTL freeze
 
 The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since, each for the worst setup path of a sign-off report, and neither changes a cycle count: dde6739 gives the flip its own track look-up (route 3, `runs/second-pass.rst`), and ee85117 holds the lane's count with the candidate and compares the list's stop after the register (run 5, `runs/fourth-pass.rst`). Since ca56545 synthesis reads the RTL without implicit memories and names each register of an unpacked array after its element (`flow/scripts/array_names.py`), so that sign-off's `rtl` check pairs the registers with the RTL's. The outline follows from 53% starting utilization and is one of the locked limits. The flow holds it through `DIE_WIDTH` and `DIE_HEIGHT`, and the floorplan check compares the die with them. With ee85117 the cells fill 53.37% of the core at the start.
