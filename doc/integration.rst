@@ -116,7 +116,10 @@ Views
 -----
 
 ``make views`` writes every hand-off view into ``views/penwortham_pid/`` of the
-stage folder:
+stage folder. Release 1.0 is the layout of run 8 (``make signoff`` on a clean
+checkout of ca56545): its abstract and its two timing models are committed in
+``release/1.0/``, where sign-off's ``rebuilt`` check holds each run's own to them.
+The other views rebuild from the release commit with ``make views``.
 
 ================================== =================================================================================================
 File                               Contents

@@ -196,3 +196,16 @@ Clock        Registers  Slow corner, min/mean/max    Fast corner, min/mean/max
 
 The Liberty check held 120 figures of each model to flat timing within 30 ps; the
 largest differences were 28 ps at the slow corner and 11 ps at the fast one.
+
+Release 1.0
+-----------
+
+``signoff run --record`` on run 8 (11 min 41 s, ``SIGNOFF PASS``, 29 passed with
+``record`` not applicable) wrote run 8's figures into ``runs/signoff.csv``. 4cceb53
+then committed run 8's abstract and timing models in ``release/1.0/`` and listed
+them under ``[[rebuilt]]``. On a checkout of 4cceb53 with run 8's build folder, every
+stage's inputs were unchanged, so ``make signoff`` ran only sign-off and the own
+checks (14 min 39 s): ``SIGNOFF PASS``, 31 passed, with ``rebuilt`` 3 of 3, and all
+eight steps passed. ``signoff run --release`` then gave ``SIGNOFF PASS``, 31 passed
+(11 min 38 s), with the same figures as run 8 (``runs/release-1.0.txt``). Sign-off
+leaves the kit's extra DRC rules out of a release of over 10,000 cells.

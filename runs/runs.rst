@@ -37,6 +37,7 @@ run 7e             623454e      GDS, sign-off    +0.096     0              +0.02
 run 7f             623454e      GDS, sign-off    +0.185     0              +0.022    0        0     second ECO round on 7e
 run 7h             74ab3c5      GDS, sign-off    +0.185     0              +0.022    0        0     7f with the slew repair
 run 8              ca56545      make signoff     +0.055     0              +0.015    0        0     clean checkout, PASS, 108 min
+release 1.0        4cceb53      --release        +0.055     0              +0.015    0        0     run 8's layout, PASS
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -73,3 +74,5 @@ checks.
 Run 8 is ``make signoff`` on a clean checkout of ca56545 (``fifth-pass.rst``,
 ``run8-signoff.txt``, ``run8-paths.txt``, ``run8-units.png``). Its sign-off ran
 every check and gave ``SIGNOFF PASS``.
+Release 1.0 is ``make signoff`` and ``signoff run --release`` on a clean checkout of
+4cceb53, which reused run 8's stages (``release-1.0.txt``).

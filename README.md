@@ -8,7 +8,11 @@ The design is **signed off**: `make signoff` on a clean checkout of ca56545 (run
 
 ## Release 1.0
 
-Release 1.0 is the layout of run 8. Its abstract and two timing models are committed in `release/1.0/` and listed under `[[rebuilt]]` in `signoff/penwortham_pid.toml`, so every sign-off run holds the views that it rebuilds to them; the other views (GDS, scan netlist, extraction, constraints, chain description, slice plan and check) build with `make views` (`doc/integration.rst`, Views). `runs/signoff.csv` holds run 8's figures (`signoff run --record` on run 8). The kit's extra DRC rules have not yet run to completion on this layout.
+Release 1.0 is the layout of run 8, released at 4cceb53. On a clean checkout of 4cceb53, `make signoff` and then `signoff run signoff/penwortham_pid.toml --release` both gave **`SIGNOFF PASS`** for `penwortham_pid` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and the own checks passed (`runs/release-1.0.txt`). Every figure equals run 8's in the table below.
+
+- Views: the abstract (`penwortham_pid.lef`) and the slow and fast timing models are committed in `release/1.0/` and listed under `[[rebuilt]]` in `signoff/penwortham_pid.toml`, so every sign-off run holds the views that it builds to them (3 of 3 equal on the release run). The GDS, scan netlist and chain description, extraction at both corners, the constraints of both modes and the slice plan and check build with `make views` (`doc/integration.rst`, Views).
+- `runs/signoff.csv` holds run 8's figures (`signoff run --record` on run 8).
+- Open: the kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells, had not run to completion on the release GDS at this commit; they last passed on route 3. The items under Open below stand too; none is a sign-off miss.
 
 ## Outline and RTL freeze
 
