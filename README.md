@@ -8,7 +8,7 @@ The design is **signed off**: `make signoff` on a clean checkout of ca56545 (run
 
 ## Release 1.0
 
-Release 1.0 is the layout of run 8, released at 4cceb53. On a clean checkout of 4cceb53, `make signoff` and then `signoff run signoff/penwortham_pid.toml --release` both gave **`SIGNOFF PASS`** for `penwortham_pid` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and the own checks passed (`runs/release-1.0.txt`). Every figure equals run 8's in the table below.
+Release 1.0 is the layout of run 8, released at 4cceb53. On a clean working tree of 4cceb53 with run 8's build folder (every stage's inputs unchanged), `make signoff` and then `signoff run signoff/penwortham_pid.toml --release` both gave **`SIGNOFF PASS`** for `penwortham_pid` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and the own checks passed (`runs/release-1.0.txt`). Every figure equals run 8's in the table below.
 
 - Views: the abstract (`penwortham_pid.lef`) and the slow and fast timing models are committed in `release/1.0/` and listed under `[[rebuilt]]` in `signoff/penwortham_pid.toml`, so every sign-off run holds the views that it builds to them (3 of 3 equal on the release run). The GDS, scan netlist and chain description, extraction at both corners, the constraints of both modes and the slice plan and check build with `make views` (`doc/integration.rst`, Views).
 - `runs/signoff.csv` holds run 8's figures (`signoff run --record` on run 8).
