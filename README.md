@@ -16,7 +16,7 @@ Release 1.0 is the layout of run 8, released at 4cceb53. On a clean working tree
 
 ## Outline and RTL freeze
 
-The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since, each for the worst setup path of a sign-off report, and neither changes a cycle count: dde6739 gives the flip its own track look-up (route 3, `runs/second-pass.rst`), and ee85117 holds the lane's count with the candidate and compares the list's stop after the register (run 5, `runs/fourth-pass.rst`). Since ca56545 synthesis reads the RTL without implicit memories and names each register of an unpacked array after its element (`flow/scripts/array_names.py`), so that sign-off's `rtl` check pairs the registers with the RTL's. The outline follows from 53% starting utilization and is one of the locked limits. The flow holds it through `DIE_WIDTH` and `DIE_HEIGHT`, and the floorplan check compares the die with them. With ee85117 the cells fill 53.37% of the core at the start.
+The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a report, a review or a failing test. Two changes have been made since, each for the worst setup path of a sign-off report, and neither changes a cycle count: dde6739 gives the flip its own track look-up (route 3, `runs/second-pass.rst`), and ee85117 holds the lane's count with the candidate and compares the list's stop after the register (run 5, `runs/fourth-pass.rst`). Since ca56545 synthesis reads the RTL without implicit memories and names each register of an unpacked array after its element (`flow/scripts/array_names.py`), so that sign-off's `rtl` check pairs the registers with the RTL's. The outline follows from 53% starting utilization and is one of the locked limits. The flow holds it through `DIE_WIDTH` and `DIE_HEIGHT`, and the floorplan check compares the die with them. With ca56545 the cells fill 53.47% of the core at the start (53.37% with ee85117's synthesis).
 
 | Item | Value |
 |---|---|
@@ -44,7 +44,7 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 | Event (loading, six passes, results) | at most 7,590 cycles (66 us) | 5,129 cycles | bench `test=workload`, run 8, ca56545 |
 | Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, run 8, ca56545 |
 | Size | about 32,000 cells (estimate), at most 64,000 | 43,519 logic cells without buffers and ties, 7,159 flip-flops, LANES = 2; 61,914 cells after routing | sign-off `size`, run 8, ca56545 |
-| Utilization and outline | 53% at the start, width over height 1.5 | 53.37% at the start, in the outline frozen at 53.04%; 47.4% of the core outside the SRAMs after routing | floorplan check, ee85117; `measure.tcl`, run 8 |
+| Utilization and outline | 53% at the start, width over height 1.5 | 53.47% at the start, in the outline frozen at 53.04%; 47.4% of the core outside the SRAMs after routing | floorplan check, CI on 0ceb634 (ca56545's netlist); `measure.tcl`, run 8 |
 | Coverage | 90% of lines and branches | 99.80% lines, 99.61% branches | sign-off `coverage`, run 8, ca56545 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors in `tb/mutants.rst` | sign-off `mutants`, run 8, ca56545 |
 
