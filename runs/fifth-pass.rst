@@ -209,3 +209,9 @@ checks (14 min 39 s): ``SIGNOFF PASS``, 31 passed, with ``rebuilt`` 3 of 3, and 
 eight steps passed. ``signoff run --release`` then gave ``SIGNOFF PASS``, 31 passed
 (11 min 38 s), with the same figures as run 8 (``runs/release-1.0.txt``). Sign-off
 leaves the kit's extra DRC rules out of a release of over 10,000 cells.
+
+The kit's extra DRC rules ran once on the release GDS (run 8's ``8_final.gds``,
+which the release run reused unchanged), with the configuration that ``make
+extra-drc`` writes and ``--only drc`` at 6 jobs: ``drc`` passed 3 of 3 items in
+4,666 s, and each of the six tiles of the extra rules reported 0 errors
+(``runs/release-1.0-extra-drc.txt``).

@@ -12,7 +12,8 @@ Release 1.0 is the layout of run 8, released at 4cceb53. On a clean working tree
 
 - Views: the abstract (`penwortham_pid.lef`) and the slow and fast timing models are committed in `release/1.0/` and listed under `[[rebuilt]]` in `signoff/penwortham_pid.toml`, so every sign-off run holds the views that it builds to them (3 of 3 equal on the release run). The GDS, scan netlist and chain description, extraction at both corners, the constraints of both modes and the slice plan and check build with `make views` (`doc/integration.rst`, Views).
 - `runs/signoff.csv` holds run 8's figures (`signoff run --record` on run 8).
-- Open: the kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells, had not run to completion on the release GDS at this commit; they last passed on route 3. The items under Open below stand too; none is a sign-off miss.
+- The kit's extra DRC rules, which sign-off leaves out of a release of over 10,000 cells, passed on the release GDS: `drc` 3 of 3 items, 0 markers in each of the six tiles of the extra rules, in 77 minutes (`runs/release-1.0-extra-drc.txt`, the configuration that `make extra-drc` writes).
+- Open: the items under Open below; none is a sign-off miss.
 
 ## Outline and RTL freeze
 
@@ -35,7 +36,7 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 | Clock slew | at most 150 ps at typical | 96 ps | run 8, ca56545 |
 | Slew, load and fanout | within the Liberty limits | no pin over; worst slew lane 0's list `A_ADDR[0]` 0.454 ns at slow (limit 0.595 ns) | run 8, ca56545 |
 | Routing, antennas | clean | 0 router violations, 0 antenna violations | run 8, ca56545 |
-| DRC (kit's decks), LVS | clean | main decks clean; LVS clean, with the SRAMs as black boxes; the extra rules last passed on route 3 | run 8, ca56545; route 3 record run, 36ba8d9 |
+| DRC (kit's decks), LVS | clean | main decks and extra rules clean; LVS clean, with the SRAMs as black boxes | run 8, ca56545; extra rules on the release GDS, 4cceb53 |
 | Netlist against RTL and synthesis | equal | `rtl` 6 of 6 items, `equiv` 6 of 6, gate-level simulation 24 of 24 | run 8, ca56545 |
 | Static IR drop | within 3% per rail | VDD 0.082% (0.98 mV), VSS 0.080% (0.96 mV), with a feed every 100 um where the chip's TopMetal2 straps cross | run 8, ca56545 |
 | Power | reported | 87.3 mW on the workload at the typical corner (clock 33.3 mW, SRAMs 15.3 mW) | run 8, ca56545 |
@@ -58,7 +59,7 @@ Nothing that sign-off judges is open. These are open beyond it:
 - The hit inputs on Metal3 cannot cross the upright track table and route round its ends, up to 418 um on run 8 (101 nets over 200 um). Moving every west hit pin to Metal5 would avoid it (design review, F3).
 - The tree builder inserts chains of delay buffers to balance latency (twelve `buf_16` ahead of the port-register group on run 8), which sets the insertion delay near 3 ns at the slow corner.
 - Repair at global route stopped at -0.42 ns on run 8 (the sequencer's track-gain registers behind a weak `a21oi_1`); the extraction after detailed routing and the ECO stage closed it. Sign-off's worst setup path carries three hold delay cells (2.0 ns in all).
-- The kit's extra DRC rules take 2.8 hours on this die and are off in `signoff/penwortham_pid.toml`, as at a release. They last passed on route 3 and have not yet run to completion on run 8's layout (`make extra-drc` runs them).
+- The kit's extra DRC rules are off in `signoff/penwortham_pid.toml`, as at a release, and every sign-off run leaves them out; `make extra-drc` runs them (77 minutes on run 8's layout, which passed).
 
 Known weaknesses:
 
