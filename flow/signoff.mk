@@ -61,8 +61,8 @@ bad-inputs:
 	tests/layout/run.sh $(STAGE_DIR)
 
 # The kit's extra DRC rules on the final layout
-# Sign-off leaves them out above 10,000 cells, as a release does, and they take
-# about 2.8 hours on this die. A copy of the configuration with them on is written
+# Sign-off leaves them out above 10,000 cells, as a release does, and they took
+# 78 minutes at 6 jobs on release 1.0. A copy of the configuration with them on is written
 # into the stage folder, under the design's name, and only drc runs.
 EXTRA_DRC_DIR = $(STAGE_DIR)/extra_drc
 extra-drc: final

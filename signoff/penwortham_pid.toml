@@ -15,8 +15,9 @@ odb = "$stage/8_final.odb"
 gds = "$stage/8_final.gds"
 
 [decks]
-# The kit's extra rules take 2.8 hours on this die, and a release leaves them
-# out above 10,000 cells. They ran on route 3 and passed (runs/second-pass.rst).
+# The kit's extra rules take over an hour on this die, and a release leaves them
+# out above 10,000 cells. make extra-drc runs them; they passed on release 1.0's
+# GDS (runs/release-1.0-extra-drc.txt).
 extra_rules = false
 
 # Views of release 1.0, copied by make release-views from run 8; each run's own
