@@ -6,7 +6,7 @@ export SLICE_PLAN ?= $(STAGE_DIR)/slice_plan.txt
 
 OWN_CHECKS = scan-sim xprop measure-slow measure-fast slices liberty-slow liberty-fast
 
-.PHONY: signoff signoff-checks bad-inputs extra-drc
+.PHONY: signoff signoff-checks bad-inputs extra-drc idle-power clock-report
 
 # Run one step and keep its verdict, so that every step runs
 define step
@@ -71,3 +71,31 @@ extra-drc: final
 	grep -q '^extra_rules = true$$' $(EXTRA_DRC_DIR)/penwortham_pid.toml
 	signoff run $(EXTRA_DRC_DIR)/penwortham_pid.toml -j $(NUM_CORES) -D stage=$(SIGNOFF_STAGE) --only drc \
 	  --out build/signoff_extra_drc/penwortham_pid
+
+# Power between events
+# The window lies in the idle stretch of the lanemix run, after the pass timer
+# has stopped at its ceiling, and ends 51 cycles before the repeated event. The
+# bench keeps driving the hit bus and the stream's data there with tvalid low.
+# The copy keeps the design's name, and adds to [power] only the keys that the
+# included power file does not set.
+IDLE_POWER_DIR = $(STAGE_DIR)/idle_power
+IDLE_FROM_NS = 621700
+IDLE_TO_NS = 627750
+idle-power: final
+	@mkdir -p $(IDLE_POWER_DIR)
+	cp signoff/penwortham_pid.toml $(IDLE_POWER_DIR)/penwortham_pid.toml
+	printf '\n[power]\nworkload = "test=lanemix"\nfrom_ns = %s\nto_ns = %s\n' $(IDLE_FROM_NS) $(IDLE_TO_NS) \
+	  >> $(IDLE_POWER_DIR)/penwortham_pid.toml
+	signoff validate $(IDLE_POWER_DIR)/penwortham_pid.toml
+	signoff run $(IDLE_POWER_DIR)/penwortham_pid.toml -j $(NUM_CORES) -D stage=$(SIGNOFF_STAGE) --only power \
+	  --out build/signoff_idle_power/penwortham_pid
+
+# Clock network power by part, from a sign-off power run on the final database
+# CLOCK_POWER names that run's folder: the workload's by default, or the idle
+# one. The extraction is the full sign-off run's, since a run of power alone
+# keeps none.
+CLOCK_POWER ?= build/signoff/penwortham_pid
+CLOCK_SPEF ?= build/signoff/penwortham_pid/parasitics/typ_1p20V_25C.spef
+clock-report:
+	SIGNOFF_POWER=$(CLOCK_POWER) REPORT_DB=$(CLOCK_POWER)/layout/final.odb REPORT_SPEF=$(CLOCK_SPEF) \
+	  $(OPENROAD) -log $(STAGE_DIR)/clock_report_$(notdir $(patsubst %/,%,$(dir $(CLOCK_POWER)))).log $(SCRIPTS)/clock_report.tcl
