@@ -413,12 +413,22 @@ register. The hit pipe takes no reset.
 Clock tree
 ~~~~~~~~~~
 
-The tree builder makes an H-tree for each clock from its pin on the south edge,
-with buffers every 200 um and leaf clusters of 8 sinks, since the kit's fanout limit
-of 8 holds on clock nets. The five SRAMs are hung on the finished ``clk`` tree 0.6 ns
-ahead of the registers around them, because their read paths are short of time and
-their inputs ask up to 1.06 ns of hold. ``lite_clk`` is then delayed at its root to
-the mean latency of ``clk``.
+Each clock gate that drives more than 128 registers is copied before the tree
+is built, so that every group of up to 128 nearby registers has a gate of its
+own beside it, on the same enable and test pins. Only the two lanes' gates
+qualify, with 1,551 registers each, and each gets 15 copies. The tree builder
+then makes an H-tree for each clock from its pin on the south edge, with
+buffers at most every 500 um, leaf clusters of 8 sinks (the kit's fanout limit of
+8 holds on clock nets) and the clock gates grouped within 50 um as registers are.
+Leaves are ``sg13g2_buf_4``, the tree and the builder's delay buffers are
+``sg13g2_buf_8`` or smaller, and only the root and the trunk from the pin are
+``sg13g2_buf_16``. No dummy loads are added.
+
+The five SRAMs are hung on the finished ``clk`` tree 0.6 ns ahead of the
+registers around them, because their read paths are short of time and their
+inputs ask up to 1.06 ns of hold. ``lite_clk`` is delayed at its root to the mean
+latency of ``clk``, and balanced again after each legalization, which spreads
+its chain of delay buffers.
 
 Sign-off holds each clock's registers on port paths within 0.5 ns of their mean
 arrival. The hit pipe's registers sit at both ends of the corridor, at the far
@@ -426,14 +436,58 @@ leaves, and came 0.55 ns late in run 5. After the tree is built, each leaf whose
 port registers lie more than 0.25 ns from that mean is moved: a late leaf's buffer
 is fed from an earlier tree net through a new buffer, and an early one gets delay
 buffers. Clock wires are estimated with the fitted signal-wire capacitance at each
-corner, because the platform's 0.145 fF/um at every corner kept the far leaves'
-load too low.
+corner and the resistance of Metal4 and Metal5 (0.70 ohm/um), which matched run 8's
+extracted clock arrivals to 12 ps on average.
+
+The release 1.0 tree (run 8) drew 33.3 mW of the block's 87.3 mW in the workload,
+by ``runs/clock-power.rst``. Every buffer in it was ``sg13g2_buf_16``. The
+expected saving of each change, from the breakdown and from trees built on run
+8's placement (placement estimates, typical corner, workload activity), is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 42
+
+   * - Change
+     - Saving
+     - Basis
+   * - Leaf buffers of 4x sized to their clusters
+     - 9 mW
+     - Leaves 16.4 mW in run 8, 7.2 mW with 4x leaves and 8x tree
+   * - Tree buffers of 8x, 16x only at the root and trunk
+     - 5 mW
+     - Upper tree 11.2 mW in run 8, 6.3 mW with 8x
+   * - No dummy loads
+     - 1.6 mW
+     - 379 dummy loads in run 8
+   * - Delay buffers of 8x or smaller
+     - 2 mW
+     - 159 ``delaybuf`` of 16x drew 3.2 mW in run 8
+   * - Lane gates copied beside their registers
+     - -3 to -5 mW
+     - Costs power, since the copies' trees run whenever the lane does, but
+       cuts insertion by about 0.9 ns and the tree builder's balance chains
+       with it, and halves the hold misses at the tree
+   * - ``lite_clk`` balanced again after legalization
+     - none
+     - Run 8's ``lite_clk`` came 0.55 ns after the ``clk`` mean
+
+Together these are expected to bring the clock network from 33.3 mW to about
+20 mW, and the block to about 75 mW.
+
+The idle window of ``+test=lanemix`` (``runs/clock-power.rst``) finds every clock
+gate closed between events, so no enable in the RTL was changed. The power that
+remains while idle is that of the ungated registers and their tree.
 
 Hold
 ~~~~
 
 Hold is repaired with a 50 ps margin after the tree, at global route and in the
-ECO stage. The flow's SDC is func mode's with ``scan_en`` left free, so the shift
+ECO stage. A delay cell is placed only where every path through its segment keeps
+0.5 ns of setup slack, so that it lands on the short branch of the hold path and
+never on a path near its setup limit. In run 8 one repair put three cells, 2.0 ns
+at the slow corner, on the spine of the worst setup path, because six short
+paths from the loader's list-end registers joined it gate by gate. The flow's SDC is func mode's with ``scan_en`` left free, so the shift
 paths into scan inputs are repaired with it. Shift mode also sets ``test_mode``,
 which bypasses the reset synchronisers, and times the reset inputs, whose hold
 func mode drops. The clock-tree stage and the ECO stage therefore run a second

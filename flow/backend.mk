@@ -9,6 +9,25 @@ export PLACED_DB ?= $(STAGE_DIR)/4_place.odb
 # repaired 50 ps past zero.
 export HOLD_SLACK_MARGIN ?= 0.05
 
+# Clock tree
+# Leaves take 4x buffers and the tree and its delay buffers 8x at most, with
+# a 16x root. Each clock gate gets a copy for every CTS_GATE_SINKS registers
+# that it drives, and the tree builder groups the gates as it groups registers.
+export CTS_BUFFERS ?= sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export CTS_TREE_BUFFER ?= sg13g2_buf_8
+export CTS_SINK_BUFFER ?= sg13g2_buf_4
+export CTS_DUMMY_LOADS ?= 0
+export CTS_BRANCH_DISTANCE ?= 10
+export CTS_BUFFER_DISTANCE ?= 500
+export CTS_GATE_SINKS ?= 128
+export CTS_GATE_CLUSTER_DIAMETER ?= 50
+
+# Setup margin that hold repair keeps
+# Delay goes on the short branch of a hold path only where the paths that share
+# the segment keep this much setup slack.
+export HOLD_SETUP_MARGIN ?= 0.5
+
 # Sign-off's extraction for the ECO stage: the parasitics folder of a sign-off run
 # on the same routed database. Empty: the route stage's extraction.
 export SIGNOFF_PARASITICS ?=
@@ -16,6 +35,9 @@ export SIGNOFF_PARASITICS ?=
 # Threads of the ECO stage
 # Its detailed routing gives the same result only at the same thread count.
 export ECO_THREADS ?= 8
+
+# Largest offset of lite_clk's mean latency from clk's that the ECO stage leaves
+export LITE_TOLERANCE ?= 0.1
 
 # Setup margin of the ECO stage's repair
 export ECO_SETUP_MARGIN ?= 0.1
@@ -26,10 +48,12 @@ export SHIFT_SDC_FILE = $(CURDIR)/constraints/shift.sdc
 SIGNOFF_SPEF = $(wildcard $(SIGNOFF_PARASITICS)/*.spef)
 VIEWS_DIR = $(STAGE_DIR)/views/$(DESIGN_NAME)
 
-CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS SLOW_LIB_FILES FAST_LIB_FILES
-ROUTE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+CTS_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_MARGIN DONT_USE_CELLS SLOW_LIB_FILES FAST_LIB_FILES \
+  CTS_BUFFERS CTS_ROOT_BUFFER CTS_TREE_BUFFER CTS_SINK_BUFFER CTS_DUMMY_LOADS CTS_BRANCH_DISTANCE \
+  CTS_BUFFER_DISTANCE CTS_GATE_SINKS CTS_GATE_CLUSTER_DIAMETER
+ROUTE_SETTINGS = SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_MARGIN DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   HIT_CORRIDOR RCX_RULES
-ECO_SETTINGS = ECO_THREADS ECO_SETUP_MARGIN SIGNOFF_PARASITICS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DONT_USE_CELLS RCX_RULES
+ECO_SETTINGS = ECO_THREADS ECO_SETUP_MARGIN LITE_TOLERANCE SIGNOFF_PARASITICS SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN HOLD_SETUP_MARGIN DONT_USE_CELLS RCX_RULES
 FINAL_SETTINGS = FILL_CELLS GDS_FILES ADDITIONAL_LEFS KLAYOUT_TECH_FILE RCX_RULES
 VIEWS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES
 

@@ -116,21 +116,176 @@ dict for {sram iterms} $sram_pins {
   }
 }
 
+# Copy each clock gate that drives many registers
+# A gate drives its registers through a tree of its own, and a lane's gate with
+# 1,640 registers over half the die took twelve levels of buffers, which the
+# tree builder then matched with delay buffers everywhere else. Each group of
+# up to CTS_GATE_SINKS registers gets a copy of its gate beside it, on the
+# gate's own enable and test pins, so that the trees behind the copies stay
+# short.
+proc sink_groups {sinks max_sinks} {
+  if {[llength $sinks] <= $max_sinks} {
+    return [list $sinks]
+  }
+  set left inf
+  set right -inf
+  set bottom inf
+  set top -inf
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set left [expr {min($left, $x)}]
+    set right [expr {max($right, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set top [expr {max($top, $y)}]
+  }
+  set axis [expr {$right - $left >= $top - $bottom ? 1 : 2}]
+  set sorted [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $max_sinks] \
+                 [sink_groups [lrange $sorted $half end] $max_sinks]]
+}
+
+set cloned 0
+set gate_count 0
+foreach inst [$block getInsts] {
+  if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set output [$inst findITerm GCLK]
+  set gated_net [$output getNet]
+  if {$gated_net eq "NULL"} continue
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend sinks [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  set groups [sink_groups $sinks $::env(CTS_GATE_SINKS)]
+  set index 0
+  foreach group $groups {
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1] / [llength $group]}]
+      set y [expr {$y + [lindex $sink 2] / [llength $group]}]
+    }
+    if {$index == 0} {
+      set copy $inst
+    } else {
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$index"]
+      foreach pin {GATE SCE CLK} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set copy_net [odb::dbNet_create $block "[$gated_net getName]_copy_$index"]
+      $copy_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $copy_net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+      }
+      incr cloned
+    }
+    $copy setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $copy setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "cts: $cloned copies added to $gate_count clock gates"
+estimate_parasitics -placement
+
 # Build the clk and lite_clk trees
 # The kit's fanout limit of 8 holds on clock nets too. Leaf clusters stay at 8
 # sinks, and every branch point of the H-tree gets a buffer, because a short
-# tree such as lite_clk's otherwise leaves 16 branches on its root.
+# tree such as lite_clk's otherwise leaves 16 branches on its root. The leaves
+# and the tree take buffers sized to their loads, and no dummy loads, since a
+# 16x buffer at every leaf spent a third of the block's power.
 repair_clock_inverters
+set dummy_loads [expr {$::env(CTS_DUMMY_LOADS) ? {} : {-dont_use_dummy_load}}]
+set gate_clusters {}
+if {$::env(CTS_GATE_CLUSTER_DIAMETER) > 0} {
+  set gate_clusters [list -macro_clustering_size 8 -macro_clustering_max_diameter $::env(CTS_GATE_CLUSTER_DIAMETER)]
+}
 clock_tree_synthesis \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list $::env(CTS_BUFFERS) \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -tree_buf $::env(CTS_TREE_BUFFER) \
+  -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 200 \
-  -branching_point_buffers_distance 10 \
+  {*}$gate_clusters \
+  -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) \
+  -branching_point_buffers_distance $::env(CTS_BRANCH_DISTANCE) \
+  {*}$dummy_loads \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Split clock nets that drive more than 8 pins
+# Without a buffer at every branch point, a small tree can leave up to 16
+# branches on one net. Each group of up to 8 nearby loads gets a buffer of its
+# own on the net.
+proc split_clock_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list $iterm [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {[llength $loads] <= 8} {
+    return 0
+  }
+  set groups [sink_groups $loads 7]
+  set index 0
+  foreach group $groups {
+    set pins {}
+    set x 0.0
+    set y 0.0
+    foreach load $group {
+      lappend pins [sta::find_pin [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName]]
+      set x [expr {$x + [lindex $load 1] / [llength $group]}]
+      set y [expr {$y + [lindex $load 2] / [llength $group]}]
+    }
+    set name "clksplit_[incr ::split_index]"
+    buffer_loads $pins $::env(CTS_TREE_BUFFER) [list $x $y] $name
+    incr index
+  }
+  return $index
+}
+set split_index 0
+foreach net [sta::find_all_clk_nets] {
+  split_clock_net $net
+}
+puts "cts: $split_index buffers split crowded clock nets"
+estimate_parasitics -placement
+
+# Size every leaf buffer to its cluster
+# The builder leaves the tree buffer at the leaves of small trees, such as
+# those behind the lane gates' copies. A leaf drives at most 8 registers within
+# 50 um, which the sink buffer serves.
+set resized 0
+set sink_master [[ord::get_db] findMaster $::env(CTS_SINK_BUFFER)]
+foreach net [sta::find_all_clk_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![string match clkbuf_* [$inst getName]] || [$inst getMaster] eq $sink_master} continue
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [get_property [lindex [get_lib_cells [$master getName]] 0] is_buffer]
+        || [string match *lgcp* [$master getName]]} {
+      set leaf 0
+      break
+    }
+  }
+  if {$leaf && [$inst getMaster] ne $sink_master} {
+    replace_cell [sta::find_instance [$inst getName]] $::env(CTS_SINK_BUFFER)
+    incr resized
+  }
+}
+puts "cts: $resized leaf buffers resized to $::env(CTS_SINK_BUFFER)"
 estimate_parasitics -placement
 
 # Drive each clock's trunk from its pin
@@ -490,12 +645,74 @@ join_slices
 detailed_placement
 estimate_parasitics -placement
 
+# Balance lite_clk to clk again on the legal placement
+# Legalization spreads the balance chain, and lite_clk came 0.23 ns late on a
+# trial. A buffer next to the port is taken out of the chain, or one is added,
+# until the means agree.
+proc rebalance_lite {tolerance} {
+  set block [ord::get_db_block]
+  for {set step 0} {$step < 12} {incr step} {
+    set clk_latency [mean_latency [all_registers -clock clk -clock_pins]]
+    set lite_latency [mean_latency [all_registers -clock lite_clk -clock_pins]]
+    set port_net [[$block findBTerm lite_clk] getNet]
+    set first ""
+    foreach iterm [$port_net getITerms] {
+      if {[string match lite_clk_balance* [[$iterm getInst] getName]]} {
+        set first [$iterm getInst]
+      }
+    }
+    if {$lite_latency - $clk_latency > $tolerance && $first ne ""} {
+      set chain_net [[$first getFirstOutput] getNet]
+      foreach iterm [$chain_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $chain_net
+    } elseif {$clk_latency - $lite_latency > $tolerance} {
+      lassign [[[lindex [$port_net getITerms] 0] getInst] getLocation] x y
+      insert_buffer -net [sta::find_net [$port_net getName]] -buffer_cell sg13g2_buf_4 \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name lite_clk_balance -net_name lite_clk_balance_net
+    } else {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  puts [format "cts: lite_clk rebalanced in %d steps, mean latency clk %.3f ns, lite_clk %.3f ns" \
+    $step [mean_latency [all_registers -clock clk -clock_pins]] [mean_latency [all_registers -clock lite_clk -clock_pins]]]
+}
+rebalance_lite $tolerance
+detailed_placement
+estimate_parasitics -placement
+rebalance_lite $tolerance
+
 # Read the constraints again with the tree built
 # The port budgets count from the mean register latency, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
 # Report the tree before repair
+# The late figures are the slow corner's and the early ones the fast corner's.
+proc report_latency {} {
+  foreach clock_name {clk lite_clk} {
+    set pins [all_registers -clock $clock_name -clock_pins]
+    set late {}
+    set early {}
+    foreach pin $pins {
+      lappend late [get_property $pin arrival_max_rise]
+      lappend early [get_property $pin arrival_min_rise]
+    }
+    set late [lsort -real $late]
+    set early [lsort -real $early]
+    puts [format "cts: %s latency at %d registers, late %.3f to %.3f ns (mean %.3f), early %.3f to %.3f ns" \
+      $clock_name [llength $pins] [lindex $late 0] [lindex $late end] \
+      [expr {[tcl::mathop::+ {*}$late] / [llength $late]}] [lindex $early 0] [lindex $early end]]
+  }
+}
+report_latency
 foreach corner {slow fast} {
   report_clock_skew -scenes $corner
   set scene [sta::find_scene $corner]
@@ -533,11 +750,11 @@ if {[dict size $chained] > 0} {
 }
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # Repair the slew that weak hold cells leave on long nets, then hold again
 repair_design -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 
 # Legalize the new cells
 join_slices
@@ -547,8 +764,11 @@ estimate_parasitics -placement
 # Recover what legalization cost
 # Sizing and pin swaps move no cell far, so one more legalization settles them.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 join_slices
+detailed_placement
+estimate_parasitics -placement
+rebalance_lite $tolerance
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -563,6 +783,8 @@ foreach corner {slow fast} {
     [sta::time_sta_ui [sta::worst_slack_scene $scene min]] \
     [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]]
 }
+
+report_latency
 
 # Shift mode's hold is repaired next, in a session of its own (hold_shift.tcl)
 write_db $stage_dir/5_cts_func.odb

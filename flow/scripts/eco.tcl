@@ -248,6 +248,75 @@ proc violations {} {
   return $count
 }
 
+# Offset of lite_clk's mean register latency from clk's, at the slow corner
+proc lite_offset {} {
+  set means {}
+  foreach clock_name {clk lite_clk} {
+    set total 0.0
+    set pins [all_registers -clock $clock_name -clock_pins]
+    foreach pin $pins {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    lappend means [expr {$total / [llength $pins]}]
+  }
+  return [expr {[lindex $means 1] - [lindex $means 0]}]
+}
+
+# Balance lite_clk to clk on the extraction
+# The chain at the lite_clk root was set on placement estimates, and run 8's
+# lite_clk came 0.55 ns after clk's mean once routed. A late lite_clk loses the
+# buffer next to its port, and an early one has a chain buffer sized down, until
+# the means lie within LITE_TOLERANCE. The nets so changed are routed again.
+proc balance_lite {tolerance} {
+  set block [ord::get_db_block]
+  set steps 0
+  while {$steps < 20} {
+    set offset [lite_offset]
+    set port_net [[$block findBTerm lite_clk] getNet]
+    if {$offset > $tolerance} {
+      set head ""
+      foreach iterm [$port_net getITerms] {
+        if {[string match lite_clk_balance* [[$iterm getInst] getName]]} {
+          set head [$iterm getInst]
+        }
+      }
+      if {$head eq ""} break
+      set chain_net [[$head getFirstOutput] getNet]
+      foreach iterm [$chain_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $port_net
+        }
+      }
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $chain_net
+      dict set ::lite_nets [$port_net getName] $port_net
+    } elseif {$offset < -$tolerance} {
+      set slower ""
+      foreach inst [$block getInsts] {
+        if {[string match lite_clk_balance* [$inst getName]] && [[$inst getMaster] getName] eq "sg13g2_buf_4"} {
+          set slower $inst
+          break
+        }
+      }
+      if {$slower eq ""} break
+      replace_cell [sta::find_instance [$slower getName]] sg13g2_buf_1
+      foreach iterm [$slower getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+          dict set ::lite_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+      }
+    } else {
+      break
+    }
+    incr steps
+  }
+  puts [format "eco: lite_clk %.3f ns from the clk mean after %d steps" [lite_offset] $steps]
+}
+set lite_nets {}
+set lite_tolerance $::env(LITE_TOLERANCE)
+set balance_clocks [string match *func* [file tail $::env(ECO_SDC)]]
+
 # Read the routed parasitics
 # SIGNOFF_PARASITICS names the parasitics folder of a sign-off run on this same
 # routed database (its own --out); its extraction is then read for each corner.
@@ -291,7 +360,12 @@ dict for {corner file} $spef_files {
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 set near_slew [llength [slew_candidates 0.8]]
 puts "eco: $electrical slew and load violations, $near_slew pins past 80% of their slew limit"
-if {[violations] == 0 && $electrical == 0 && $near_slew == 0} {
+set lite_late 0.0
+if {$balance_clocks} {
+  set lite_late [lite_offset]
+  puts [format "eco: lite_clk mean latency %.3f ns from clk's" $lite_late]
+}
+if {[violations] == 0 && $electrical == 0 && $near_slew == 0 && abs($lite_late) <= $lite_tolerance} {
   puts "eco: no violation left, the routed database is kept"
   file copy -force $eco_in.odb $eco_out.odb
   file copy -force $eco_in.spef $eco_out.spef
@@ -347,6 +421,11 @@ set estimate_source global_routing
 # limits.
 set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 
+# Balance the clocks ahead of the repair, so that hold is repaired on the result
+if {$balance_clocks} {
+  balance_lite $lite_tolerance
+}
+
 # Repair slew and load first
 # A weak gate left on a long routed net (a nand4_1 into 124 fF, 1.9 ns on route 3's
 # worst path) is mended by buffering, which timing repair alone does not try first.
@@ -358,7 +437,7 @@ repair_driver_slew
 # finished, so they are left out.
 guarded_repair repair_timing -setup -setup_margin $eco_setup_margin \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
-guarded_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+guarded_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold buffers at the root of a long net can break the slew limit again
 guarded_repair repair_design -slew_margin 20 -cap_margin 10 -verbose
@@ -399,6 +478,9 @@ foreach inst $changed {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     dict set rerouted [$net getName] $net
   }
+}
+dict for {name net} $lite_nets {
+  dict set rerouted $name $net
 }
 dict for {name net} $rerouted {
   set wire [$net getWire]

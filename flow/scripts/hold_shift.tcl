@@ -31,7 +31,7 @@ proc report_shift {label} {
 report_shift "before repair"
 report_checks -path_delay min -corner fast -group_path_count 5 -format end
 set count_before [llength [$block getInsts]]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
 puts "hold_shift: [expr {[llength [$block getInsts]] - $count_before}] cells added"
 join_slices
 detailed_placement
