@@ -7,7 +7,9 @@ specification or the reason for none, and the bench run or flow run that covers
 it. Bench runs are named by their ``+test`` argument (``tb/penwortham_pid_tb.sv``).
 Rows C1 to C5 come from a second reading of the plan. Rows F1 to F5 come from a
 reading of the plan's floorplan, clock tree and hold sections alone, against the
-requirements, after the track table was stood upright.
+requirements, after the track table was stood upright. Rows K1 to K7 come from a
+reading of the clocking sections alone, against the requirements, after the
+clock tree was rebuilt for power in release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +204,59 @@ requirements, after the track table was stood upright.
      - Port budgets count from the mean clock arrival at the registers, so the
        insertion delay is not charged to the ports.
      - sign-off ``slack`` (output paths), ``clocks`` (port skew)
+   * - K1
+     - ``lite_clk`` is moved after a hold repair, so the transfers between the two
+       clocks (configuration levels, the clear toggle) could lose their hold
+       margin with nothing to repair it.
+     - Serious
+     - The clock-tree stage rebalances ``lite_clk`` after its last legalization,
+       and the route stage and the ECO stage both repair hold after that. The ECO
+       stage balances ``lite_clk`` on the extraction ahead of its own hold repair,
+       so the last move always precedes the last repair.
+     - ``eco.log`` (``lite_clk`` offset), sign-off ``slack`` (hold in both modes at
+       three corners)
+   * - K2
+     - The lane gates' copies are fed by the ungated tree, which runs between
+       events too, so the copies cost idle power and not only workload power.
+     - Moderate
+     - Accepted: the plan counts the tree to the copies as ungated. The copies stay
+       because they cut insertion by about 0.9 ns and the tree builder's balance
+       chains with it. Workload and idle power are both measured on the closing run.
+     - sign-off ``power``, ``make idle-power``, ``make clock-report``
+   * - K3
+     - Sixteen gate latches stand where the RTL has one a lane, so a check that
+       pairs state points one to one could fail, or pass a copy on a wrong enable.
+     - Moderate
+     - Every copy is wired to its original's own enable and test-enable nets and
+       named after it. Sign-off's equivalence proves clock gates as enables; it
+       passed 6 of 6 on a tree-stage netlist with the copies.
+     - sign-off ``equiv``, ``rtl``, ``gatesim``
+   * - K4
+     - Each lane's enable and ``scan_en`` nets gain 15 loads along the lane, past
+       the fanout limit of 8.
+     - Moderate
+     - The tree stage's ``repair_design`` buffers both nets before timing repair,
+       and every later stage repairs slew, load and fanout again.
+     - sign-off ``electrical`` (fanout 8)
+   * - K5
+     - A 0.5 ns setup margin may leave a hold miss with no legal place for a delay
+       cell, and the corner the margin is read at is not stated.
+     - Moderate
+     - The resizer reads setup at both corners after each insertion. A miss that
+       it cannot repair stays a hold violation, which the stage reports and
+       sign-off fails.
+     - stage reports (hold after repair), sign-off ``slack``
+   * - K6
+     - Smaller tree buffers could push the port registers' clock later than the
+       north outputs' 4.35 ns budget allows.
+     - None
+     - Port budgets count from the mean clock arrival at the registers (F5), and
+       the port registers stay within 0.25 ns of that mean.
+     - sign-off ``slack`` (output paths), ``clocks`` (port skew)
+   * - K7
+     - The clock-wire resistance was fitted to run 8's tree of 16x buffers, and may
+       not hold for a tree of 4x and 8x buffers.
+     - Moderate
+     - The closing run's tree-stage estimate is compared with its extraction in
+       the run record.
+     - ``measure-slow`` and ``measure-fast`` against the tree stage's log

@@ -159,7 +159,14 @@ for statement in statements["COMPONENTS"]:
     box = placed_box(master, microns(statement[index + 2]), microns(statement[index + 3]), statement[index + 5])
     if master in sram_masters:
         top.shapes(layers["SRAM"]).insert(box)
-        add_label(sram_label(name), box.center().x, box.center().y)
+
+        # Stack the label of an upright macro one letter a line
+        # The picture's font draws no rotated text, and across the track table
+        # the label ran off the west edge of the image.
+        label = sram_label(name)
+        if box.height() > box.width():
+            label = "\n".join(label)
+        add_label(label, box.center().x, box.center().y)
         print(f"units: SRAM {name} ({master}) at {box.left:.2f} {box.bottom:.2f} {statement[index + 5]}")
         srams += 1
     elif re.search("fill|decap|tap|antenna", master):

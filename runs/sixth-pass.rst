@@ -1,0 +1,123 @@
+Sixth pass: clock-network power
+===============================
+
+Release 1.0 (run 8) spent 33.3 mW of its 87.3 mW in the clock network, by the
+breakdown in ``clock-power.rst``. This pass rebuilt the tree on run 8's placement
+in trials, chose one, found why hold repair loaded the worst setup path, and took
+the result through a clean ``make signoff`` (run 9).
+
+Trials of the tree
+------------------
+
+Every trial ran the clock-tree stage (``make cts``) from run 8's ``4_place.odb``,
+each in its own stage folder with a snapshot of the scripts. Power is
+``clock_report.tcl`` on the stage's result with placement estimates and run 8's
+workload activity; on run 8's own tree the same method gives 33.54 mW, against
+33.26 mW from sign-off's extraction. Latency is the latest ``clk`` register at the
+slow corner. Hold cells are those that the stage's func and shift repairs added.
+Trials t1 to t21 estimated clock wires at the platform's 2.49 ohm/um, and t22 on at
+0.70 ohm/um (below).
+
+====== ====================================================== ======== ======== ====== ========
+Trial  Tree                                                   Clock    Latest   Hold   Setup
+                                                              (mW)     (ns)     cells  (ns)
+====== ====================================================== ======== ======== ====== ========
+run 8  16x everywhere, dummy loads                            33.54    3.72     704    +0.001
+t1     4x leaves, 8x tree, no dummy loads                     17.78    4.13     875    +0.021
+t2     t1, a gate copy per 128 registers or per 300 um        23.42    3.50     483    +0.003
+t10    t1, copies of the two lane gates only, 500 um spacing  22.59    3.54     553    -0.019
+t13    t10, gates clustered within 100 um                     20.91    2.95     326    +0.002
+t15    t1 with 4x and 8x only in the list, 500 um spacing     17.56    4.02     713    +0.022
+t18    t13 with 4x and 8x only, gates within 50 um            20.58    2.87     241    +0.015
+t19    t18 without copies, gates within 100 um                15.50    3.75     601    +0.003
+t20    t18 with a copy per 40 registers                       n/a      3.07     303    +0.019
+t21    t18 with a copy per 64 registers                       n/a      2.97     242    n/a
+t22    t18, clock wires at 0.70 ohm/um, hold keeps 0.5 ns     20.48    2.68     202    +0.013
+t24    t22 without copies                                     n/a      3.32     430    +0.014
+t25    t22 with an 8x root (and so 8x delay buffers)          19.74    2.78     185    +0.002
+t26    t25 with branch buffers only past 100 um               17.66    2.87     192    +0.007
+t28    t26 with every leaf sized to 4x                        15.25    2.89     242    +0.008
+t29    t22 with every leaf sized to 4x (chosen)               18.04    2.74     195    +0.019
+====== ====================================================== ======== ======== ====== ========
+
+What the trials showed:
+
+* Sizing alone (t1) halves the clock power, but the lanes' gated trees, 1,551
+  registers each behind one gate, took twelve levels, and the tree builder's
+  latency balancing (``CTS-0033``) then chained delay buffers ahead of every
+  other branch. Latency rose to 4.1 ns and hold cells to 875.
+* Copying the lane gates, one copy per 128 registers, cut the deepest branch.
+  Copying every gate that spreads wide (t2) moved the sequencer's track trees,
+  which are mostly closed, onto the ungated tree and cost 5 mW, so only the
+  lanes' gates are copied.
+* Clustering the gates like registers (``-macro_clustering_max_diameter``) took
+  the gated branches' top tree from clusters of 4 gates across 1.6 mm to
+  clusters of 8 within 50 um, and cut latency by 0.6 ns and hold cells by 40%.
+* The tree builder makes its delay buffers from the root buffer, so a 16x root
+  keeps them 16x (t22 against t25). Small trees kept the tree buffer at their
+  leaves, 934 8x leaves behind the copies. The stage now resizes every leaf to 4x
+  (t29), which saves 2.4 mW.
+* ``-delay_buffer_derate 0`` and ``-sink_clustering_levels 2`` changed nothing.
+  Branch buffers only past 100 um or 150 um left up to 16 branches on a net
+  (``cts: clock net ... drives 16 pins``), and with the nets split again they
+  saved power but not latency (t26, t28).
+
+t29 was chosen: it keeps the lowest latency of the power-saving trees and the
+fewest hold cells, at 18 mW estimated. t28 draws 2.8 mW less, for 0.15 ns more
+latency and 47 more hold cells.
+
+Clock-wire estimate
+-------------------
+
+Hold repair after the tree worked on placement estimates of the clock wires at
+the platform's 2.49 ohm/um. On run 8's final database, with the fast corner's
+libraries, the estimate was compared with the flow's extraction at every register
+clock pin:
+
+============================== ================ ============ ===========
+Clock wire estimate            Mean error (ns)  Spread (ns)  Worst (ns)
+============================== ================ ============ ===========
+2.49 ohm/um, 0.171 fF/um       +0.261           0.116        +0.562
+1.2 ohm/um, 0.171 fF/um        +0.062           0.037        +0.155
+0.70 ohm/um, 0.171 fF/um       -0.012           0.013        +0.055
+0.70 ohm/um, 0.130 fF/um       -0.057           0.012        -0.091
+============================== ================ ============ ===========
+
+The routed trees run on Metal4 and Metal5, at 0.63 and 0.68 ohm/um. With 0.70
+ohm/um, run 8's own tree reads at the tree stage 2.58 to 3.52 ns (mean 3.13 ns) at
+the slow corner, against 2.67 to 3.45 ns (mean 3.02 ns) measured on its final
+database, and ``lite_clk`` 0.58 ns after the ``clk`` mean, against 0.55 ns
+measured. At 2.49 ohm/um the same tree read 0.31 ns.
+
+Hold cells on the worst setup path
+----------------------------------
+
+Run 8's worst setup path (+0.055 ns) ends at lane 1's
+``candidate_end[7]$_DFFE_PP_/D`` and carries three ``dlygate4sd3_1`` cells, 2.03 ns at
+the slow corner. All four cells of that endpoint came from one repair at the tree
+stage (``hold25153`` to ``hold25156``). Six short paths from the loader's
+``g_end[k].list_end[7]`` registers enter the path's gates through side inputs
+(``_25722_/A2``, ``_25722_/B1``, ``_25723_/A`` and so on), with 0.01 to 0.04 ns of
+fast-corner hold slack, 43 ps short of the 50 ps margin at most. The resizer walks
+the path from its start and buffers each driver whose loads are still short, and
+at each gate a sibling path was not yet covered, so a cell went in at every gate
+of the shared spine. The long path from ``track_present[1]`` carries them all: its
+setup slack went from 1.024 ns before repair to 0.001 ns after.
+
+The placement estimate also made the lane 1 capture clock 0.52 ns late at the
+fast corner against the routed tree (1.875 ns against 1.358 ns), so most of those
+misses were not there once routed. By stage and endpoint, the 1,001 cells were:
+
+====================== ===== =============== ===== ======= =====
+Stage                  D     Scan input      SRAM  Mixed   Total
+====================== ===== =============== ===== ======= =====
+Tree, func             154   356             71    33      614
+Tree, shift            90    0               0     0       90
+Route                  18    35              21    7       81
+ECO                    38    131             29    18      216
+====================== ===== =============== ===== ======= =====
+
+289 of the 614 tree-stage cells stood where every load already met hold before
+repair, inside the 50 ps margin. The fixes are the clock-wire estimate above and a
+0.5 ns setup margin on every hold repair, so that delay goes only where the
+paths through a segment keep that much setup slack.
