@@ -312,6 +312,18 @@ proc balance_lite {tolerance} {
     incr steps
   }
   puts [format "eco: lite_clk %.3f ns from the clk mean after %d steps" [lite_offset] $steps]
+
+  # Refresh the estimates after the direct edits
+  # Without it the resizer stops with an inconsistent parasitics state
+  # (EST-0104). The changed nets are estimated from placement from here on, and
+  # the others keep their extracted values.
+  if {$steps > 0} {
+    estimate_parasitics -placement
+    dict for {corner file} $::spef_files {
+      read_spef -corner $corner $file
+    }
+    set ::estimate_source placement
+  }
 }
 set lite_nets {}
 set lite_tolerance $::env(LITE_TOLERANCE)
