@@ -290,7 +290,7 @@ proc balance_lite {tolerance} {
       }
       odb::dbInst_destroy $head
       odb::dbNet_destroy $chain_net
-      dict set ::lite_nets [$port_net getName] $port_net
+      dict set ::clock_nets [$port_net getName] $port_net
     } elseif {$offset < -$tolerance} {
       set slower ""
       foreach inst [$block getInsts] {
@@ -303,7 +303,7 @@ proc balance_lite {tolerance} {
       replace_cell [sta::find_instance [$slower getName]] sg13g2_buf_1
       foreach iterm [$slower getITerms] {
         if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-          dict set ::lite_nets [[$iterm getNet] getName] [$iterm getNet]
+          dict set ::clock_nets [[$iterm getNet] getName] [$iterm getNet]
         }
       }
     } else {
@@ -325,7 +325,45 @@ proc balance_lite {tolerance} {
     set ::estimate_source placement
   }
 }
-set lite_nets {}
+set clock_nets {}
+set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
+# Register clock pins past a slew at the slow corner
+# Sign-off holds clock pins to 150 ps at the typical corner, which the slow
+# corner reads about 1.5 times as long.
+proc slow_clock_pins {limit} {
+  set found {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $limit} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
+# Size up the clock buffers that drive those pins
+# Run 9 left seven 4x leaves of the sequencer's track trees, whose registers
+# spread wide, at 168 ps at the typical corner.
+proc repair_clock_slew {limit} {
+  set resized {}
+  foreach pin [slow_clock_pins $limit] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {[dict exists $resized [$inst getName]]} continue
+    set bigger [dict get {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+                          sg13g2_buf_8 sg13g2_buf_16 sg13g2_buf_16 {}} [[$inst getMaster] getName]]
+    if {$bigger eq ""} continue
+    replace_cell [sta::find_instance [$inst getName]] $bigger
+    dict set resized [$inst getName] $bigger
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+        dict set ::clock_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+  }
+  puts "eco: [dict size $resized] clock buffers sized up for the slew at their registers, [llength [slow_clock_pins $limit]] pins left past $limit ns"
+}
+
 set lite_tolerance $::env(LITE_TOLERANCE)
 set balance_clocks [string match *func* [file tail $::env(ECO_SDC)]]
 
@@ -373,11 +411,15 @@ set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_vi
 set near_slew [llength [slew_candidates 0.8]]
 puts "eco: $electrical slew and load violations, $near_slew pins past 80% of their slew limit"
 set lite_late 0.0
+set slow_clocks 0
 if {$balance_clocks} {
   set lite_late [lite_offset]
-  puts [format "eco: lite_clk mean latency %.3f ns from clk's" $lite_late]
+  set slow_clocks [llength [slow_clock_pins $clock_slew_limit]]
+  puts [format "eco: lite_clk mean latency %.3f ns from clk's, %d clock pins past %.3f ns" \
+    $lite_late $slow_clocks $clock_slew_limit]
 }
-if {[violations] == 0 && $electrical == 0 && $near_slew == 0 && abs($lite_late) <= $lite_tolerance} {
+if {[violations] == 0 && $electrical == 0 && $near_slew == 0 && abs($lite_late) <= $lite_tolerance
+    && $slow_clocks == 0} {
   puts "eco: no violation left, the routed database is kept"
   file copy -force $eco_in.odb $eco_out.odb
   file copy -force $eco_in.spef $eco_out.spef
@@ -435,6 +477,7 @@ set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Balance the clocks ahead of the repair, so that hold is repaired on the result
 if {$balance_clocks} {
+  repair_clock_slew $clock_slew_limit
   balance_lite $lite_tolerance
 }
 
@@ -491,7 +534,7 @@ foreach inst $changed {
     dict set rerouted [$net getName] $net
   }
 }
-dict for {name net} $lite_nets {
+dict for {name net} $clock_nets {
   dict set rerouted $name $net
 }
 dict for {name net} $rerouted {
