@@ -313,17 +313,6 @@ proc balance_lite {tolerance} {
   }
   puts [format "eco: lite_clk %.3f ns from the clk mean after %d steps" [lite_offset] $steps]
 
-  # Refresh the estimates after the direct edits
-  # Without it the resizer stops with an inconsistent parasitics state
-  # (EST-0104). The changed nets are estimated from placement from here on, and
-  # the others keep their extracted values.
-  if {$steps > 0} {
-    estimate_parasitics -placement
-    dict for {corner file} $::spef_files {
-      read_spef -corner $corner $file
-    }
-    set ::estimate_source placement
-  }
 }
 set clock_nets {}
 set clock_slew_limit $::env(CLOCK_SLEW_LIMIT)
@@ -479,6 +468,18 @@ set eco_setup_margin $::env(ECO_SETUP_MARGIN)
 if {$balance_clocks} {
   repair_clock_slew $clock_slew_limit
   balance_lite $lite_tolerance
+}
+
+# Refresh the estimates after the clock edits
+# Without it the resizer stops with an inconsistent parasitics state
+# (EST-0104). The changed nets are estimated from placement from here on, and
+# the others keep their extracted values.
+if {[dict size $clock_nets] > 0} {
+  estimate_parasitics -placement
+  dict for {corner file} $spef_files {
+    read_spef -corner $corner $file
+  }
+  set estimate_source placement
 }
 
 # Repair slew and load first
