@@ -420,15 +420,22 @@ qualify, with 1,551 registers each, and each gets 15 copies. The tree builder
 then makes an H-tree for each clock from its pin on the south edge, with
 buffers at most every 500 um, leaf clusters of 8 sinks (the kit's fanout limit of
 8 holds on clock nets) and the clock gates grouped within 50 um as registers are.
-Leaves are ``sg13g2_buf_4``, the tree and the builder's delay buffers are
-``sg13g2_buf_8`` or smaller, and only the root and the trunk from the pin are
-``sg13g2_buf_16``. No dummy loads are added.
+Leaves are ``sg13g2_buf_4``, the tree is ``sg13g2_buf_8`` or smaller, and only the
+root, the builder's delay buffers (which take the root's cell) and the trunk from
+the pin are ``sg13g2_buf_16``. No dummy loads are added. The builder leaves its tree
+buffer at the leaves of small trees, so the stage resizes every leaf to
+``sg13g2_buf_4`` afterwards. The ECO stage sizes up again each clock buffer that
+drives a register clock pin past 0.20 ns at the slow corner, since sign-off holds
+clock pins to 150 ps at the typical corner and the slow corner reads them about
+1.5 times as long.
 
 The five SRAMs are hung on the finished ``clk`` tree 0.6 ns ahead of the
 registers around them, because their read paths are short of time and their
 inputs ask up to 1.06 ns of hold. ``lite_clk`` is delayed at its root to the mean
 latency of ``clk``, and balanced again after each legalization, which spreads
-its chain of delay buffers.
+its chain of delay buffers. The ECO stage reads the two means on the extraction
+and, ahead of its own hold repair, takes buffers out of the chain or sizes them
+down until they lie within 0.1 ns.
 
 Sign-off holds each clock's registers on port paths within 0.5 ns of their mean
 arrival. The hit pipe's registers sit at both ends of the corridor, at the far

@@ -121,3 +121,35 @@ ECO                    38    131             29    18      216
 repair, inside the 50 ps margin. The fixes are the clock-wire estimate above and a
 0.5 ns setup margin on every hold repair, so that delay goes only where the
 paths through a segment keep that much setup slack.
+
+Run 9: the chosen tree to sign-off
+----------------------------------
+
+Run 9 is ``make signoff`` on a clean checkout of a484e8e, with the working tree
+moved to 09cafc6 before its ECO stage started (09cafc6 changes ``eco.tcl`` alone).
+Its tree stage equals trial t29. Global route read -0.814 ns before repair and
+-0.621 ns after (run 8: -0.896 and -0.423 ns), on the same sequencer track-gain
+registers, with 62 hold cells. Detailed routing took it to +0.314 ns. The ECO
+stage found ``lite_clk`` 0.037 ns from the ``clk`` mean on the extraction, inside its
+0.1 ns tolerance, and changed 37 cells.
+
+Sign-off gave ``SIGNOFF FAIL`` on three checks:
+
+* ``clocks``: 41 register clock pins over 150 ps at the typical corner, the worst
+  168 ps at ``u_sequencer.g_track[60].gain[9]``. All 41 hang on seven 4x leaves of
+  the sequencer's track trees, whose 27 registers spread up to 640 um, which the
+  tree stage had sized down from 8x.
+* ``rebuilt`` and ``record``: the views and the figures are release 1.0's, which
+  the new tree changes (power 71.5 mW against 87.3 mW).
+
+Everything else passed: setup +0.133 ns, hold +0.044 ns, port skew 0.289 ns,
+271 hold cells, 17.78 mW in the clock network.
+
+The ECO stage now sizes up every clock buffer that drives a register clock pin
+past 0.20 ns at the slow corner. On run 9's routed database the typical corner
+reads those pins 1.47 to 1.58 times faster, so 0.20 ns there is at most 136 ps at
+the typical corner, and the 41 pins read 227 ps and more at the slow corner. On the
+route stage's scaled extraction 330 pins were past 0.20 ns, and 48 buffers went up
+a size. The first attempt stopped on ``EST-0104`` (inconsistent parasitics) after the
+resizing, as the ``lite_clk`` balance had on run 8's route. The stage now refreshes
+its estimates after any clock edit.
