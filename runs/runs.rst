@@ -38,6 +38,9 @@ run 7f             623454e      GDS, sign-off    +0.185     0              +0.02
 run 7h             74ab3c5      GDS, sign-off    +0.185     0              +0.022    0        0     7f with the slew repair
 run 8              ca56545      make signoff     +0.055     0              +0.015    0        0     clean checkout, PASS, 108 min
 release 1.0        4cceb53      --release        +0.055     0              +0.015    0        0     run 8's layout, PASS
+t22                uncommitted  global route     -0.649     -131.7         +0.037    0        n/a   trial tree, after repair
+run 9              a484e8e+     make signoff     +0.133     0              +0.044    0        0     clock slew 168 ps, FAIL
+run 10             932e9b3      make signoff     +0.125     0              +0.043    0        0     61,014 cells, 71.5 mW
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -76,3 +79,12 @@ Run 8 is ``make signoff`` on a clean checkout of ca56545 (``fifth-pass.rst``,
 every check and gave ``SIGNOFF PASS``.
 Release 1.0 is ``make signoff`` and ``signoff run --release`` on a clean checkout of
 4cceb53, which reused run 8's stages (``release-1.0.txt``).
+
+The tree trials, t22, run 9 and run 10 are recorded in ``sixth-pass.rst``. t22 ran
+trial t22's tree on run 8's placement through global route and repair. Run 9 is
+``make signoff`` on a clean checkout of a484e8e, moved to 09cafc6 before its ECO
+stage; it failed ``clocks`` (clock-pin slew) and, on release 1.0's views and
+figures, ``rebuilt`` and ``record``. Run 10 is ``make signoff`` on the same working
+tree moved to 932e9b3, which reran the ECO stage onward (``run10-signoff.txt``,
+``run10-paths.txt``, ``run10-units.png``, ``run10-clock-power.txt``); it failed only
+``rebuilt`` and ``record`` before release 1.1's views and figures were committed.

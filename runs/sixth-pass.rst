@@ -153,3 +153,47 @@ route stage's scaled extraction 330 pins were past 0.20 ns, and 48 buffers went 
 a size. The first attempt stopped on ``EST-0104`` (inconsistent parasitics) after the
 resizing, as the ``lite_clk`` balance had on run 8's route. The stage now refreshes
 its estimates after any clock edit.
+
+Run 10: the release layout
+--------------------------
+
+Run 10 is ``make signoff`` on run 9's working tree moved to 932e9b3, which reused
+every stage through detailed routing and ran the ECO stage onward. The ECO stage's
+func round sized up 48 clock buffers, found ``lite_clk`` 0.041 ns from the ``clk``
+mean, and repaired setup and hold with 84 changed cells. Sign-off passed every
+check but ``rebuilt`` and ``record``, which still held release 1.0's views and
+figures, and every own check passed.
+
+================================= ============ ============
+Figure                            Run 8        Run 10
+================================= ============ ============
+Clock network power               33.26 mW     17.78 mW
+Block power (workload)            87.30 mW     71.51 mW
+Idle power                        25.59 mW     16.15 mW
+Average at 10 kHz                 53.11 mW     40.84 mW
+Hold delay cells                  1,001        270
+``buf_16`` cells                  2,138        263
+Setup slack, slow                 +0.055 ns    +0.125 ns
+Hold slack, worst                 +0.015 ns    +0.043 ns
+``clk`` latest register, slow     3.451 ns     2.574 ns
+``lite_clk`` against ``clk`` mean +0.55 ns     +0.075 ns
+Clock slew, typical               96 ps        124 ps
+Port skew                         0.398 ns     0.285 ns
+Cells after routing               61,914       61,014
+================================= ============ ============
+
+By part (``run10-clock-power.txt``), the leaves draw 7.52 mW, the upper tree
+8.60 mW, the delay buffers 1.02 mW and the 163 clock gates 0.42 mW. The tree
+stage's estimate of the latest register (2.743 ns) was 0.17 ns over the
+extraction's 2.574 ns, and of ``lite_clk`` against the ``clk`` mean -0.04 ns against
++0.075 ns (design review, K7). The worst setup path now runs from
+``s_axis_tvalid`` to the sequencer's track gain and carries no delay cell
+(``run10-paths.txt``).
+
+Insertion delay stays over the 2.2 ns target after three attempts: sizing alone
+(t1, 4.13 ns at the tree stage), copying the lane gates and clustering the gates
+(t18, 2.87 ns), and the calibrated estimate with every leaf at 4x (t29, 2.74 ns,
+2.57 ns routed). The tree builder's binary H-tree puts a buffer at each branch on
+every level across the die, and its latency balancing delays every branch to the
+deepest. Branch buffers only past 100 um saved power but not latency (t26). The
+figure stands in ``signoff/pending``.
