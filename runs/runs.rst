@@ -41,6 +41,7 @@ release 1.0        4cceb53      --release        +0.055     0              +0.01
 t22                uncommitted  global route     -0.649     -131.7         +0.037    0        n/a   trial tree, after repair
 run 9              a484e8e+     make signoff     +0.133     0              +0.044    0        0     clock slew 168 ps, FAIL
 run 10             932e9b3      make signoff     +0.125     0              +0.043    0        0     61,014 cells, 71.5 mW
+release 1.1        7a85893      --release        +0.125     0              +0.043    0        0     run 10's layout, PASS
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -88,3 +89,5 @@ figures, ``rebuilt`` and ``record``. Run 10 is ``make signoff`` on the same work
 tree moved to 932e9b3, which reran the ECO stage onward (``run10-signoff.txt``,
 ``run10-paths.txt``, ``run10-units.png``, ``run10-clock-power.txt``); it failed only
 ``rebuilt`` and ``record`` before release 1.1's views and figures were committed.
+Release 1.1 is ``make signoff`` and ``signoff run --release`` on a clean working
+tree of 7a85893, which reused run 10's stages (``release-1.1.txt``).

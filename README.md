@@ -2,13 +2,40 @@
 
 `penwortham_pid` is the particle-identification engine of the RICH sector trigger ASIC. For each accepted event it loads up to 64 tracks, 512 hit pixels and each track's expected photon yields, starts every track as a pion, and flips one track hypothesis per pass to the alternative that raises the event's Poisson log-likelihood most. It is built as one flat IHP SG13G2 hard macro at 115 MHz with five SRAMs and two evaluation lanes.
 
-![Floorplan of run 8, standard cells coloured by unit](runs/run8-units.png)
+![Floorplan of run 10, standard cells coloured by unit](runs/run10-units.png)
 
-The design is **signed off**: `make signoff` on a clean checkout of ca56545 (run 8, pictured) gave `SIGNOFF PASS` for `penwortham_pid`, with every check run (30 passed; `frozen`, `rebuilt`, `levels` and `faults` have nothing to judge), and the project's own checks all passed. It took 108 minutes on 8 cores. `runs/fifth-pass.rst` records the pass that closed it, and `runs/run8-signoff.txt` the run's own lines.
+The design is **signed off**. Release 1.1 (run 10, pictured) recovers clock-network power from release 1.0 with the same function, outline, pins and limits. On a clean working tree of 7a85893 with run 10's build folder, `make signoff` and `signoff run signoff/penwortham_pid.toml --release` both gave `SIGNOFF PASS` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and all 8 steps of `make signoff` passed (`runs/release-1.1.txt`). `runs/sixth-pass.rst` records the pass, and `runs/run10-signoff.txt` the run's own lines.
+
+## Release 1.1
+
+Release 1.1 is the layout of run 10. Build it from 7a85893 with `make signoff`. Run 10 is `make signoff` on a clean working tree of 932e9b3 that had built run 9 from a clean checkout of a484e8e. It reused run 9's stages through detailed routing, whose inputs 932e9b3 leaves unchanged, and ran the ECO stage onward. Its views are committed in `release/1.1/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures.
+
+What changed against release 1.0:
+
+- The clock tree takes 4x leaves and an 8x tree with 16x only at the root, the trunk and the tree builder's delay buffers, and no dummy loads. Each lane's clock gate gets a copy for every 128 registers, and the gates are clustered within 50 um (`doc/plan.rst`, Clock tree).
+- Clock wires are estimated at 0.70 ohm/um, which matched run 8's extracted arrivals to 12 ps on average, against 0.26 ns too late at the platform's value.
+- Hold repair keeps 0.5 ns of setup slack on the paths through each delay cell.
+- `lite_clk` is balanced again after each legalization and, in the ECO stage, on the extraction. The ECO stage also sizes up the clock buffers behind register clock pins past 0.20 ns at the slow corner.
+- No RTL changed. Every clock gate is closed in the idle window, so no enable leaves a unit's clock running between events.
+
+| Figure | Target | Release 1.0 (run 8) | Release 1.1 (run 10) |
+|---|---|---|---|
+| Clock network power, typical, workload | at most 22.0 mW | 33.3 mW | 17.8 mW |
+| Block power, typical, workload | at most 77.0 mW | 87.3 mW | 71.5 mW |
+| Hold delay cells | at most 500 | 1,001 | 270 |
+| Setup slack, slow, func | at least +0.055 ns | +0.055 ns | +0.125 ns |
+| Hold slack, every mode and corner | at least 0 | +0.015 ns | +0.043 ns |
+| `clk` insertion delay, slow, latest register | at most 2.2 ns | 3.45 ns | 2.57 ns (missed) |
+| `lite_clk` mean against `clk` mean, slow | within 0.2 ns | +0.55 ns | +0.075 ns |
+| Idle power (`make idle-power`) | measured | 25.59 mW | 16.15 mW (clock network 7.33 mW) |
+| Average at 10 kHz (5,129 of 11,500 cycles active) | measured | 53.11 mW | 40.84 mW |
+| `buf_16` cells | | 2,138 | 263 |
+
+The insertion delay stays over its target after three attempts (`runs/sixth-pass.rst`): sizing the tree gave 4.1 ns, copying the lane gates and clustering the gates gave 2.9 ns, and the calibrated wire estimate with 4x leaves gave 2.7 ns at the tree stage and 2.57 ns routed. What sets it is the tree builder's binary H-tree, with a buffer at every branch and at every level across the die, and its latency balancing, which delays every branch to the deepest one (the lanes' gated trees). It stands in `signoff/pending` under `clk_insertion_delay`. It costs no sign-off item: port budgets count from the mean arrival, and every slack passes.
 
 ## Release 1.0
 
-Release 1.0 is the layout of run 8, released at 4cceb53. On a clean working tree of 4cceb53 with run 8's build folder (every stage's inputs unchanged), `make signoff` and then `signoff run signoff/penwortham_pid.toml --release` both gave **`SIGNOFF PASS`** for `penwortham_pid` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and the own checks passed (`runs/release-1.0.txt`). Every figure equals run 8's in the table below.
+Release 1.0 is the layout of run 8, released at 4cceb53, and builds from that commit. On a clean working tree of 4cceb53 with run 8's build folder (every stage's inputs unchanged), `make signoff` and then `signoff run signoff/penwortham_pid.toml --release` both gave **`SIGNOFF PASS`** for `penwortham_pid` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and the own checks passed (`runs/release-1.0.txt`). Every figure equals run 8's in the table below.
 
 - Views: the abstract (`penwortham_pid.lef`) and the slow and fast timing models are committed in `release/1.0/` and listed under `[[rebuilt]]` in `signoff/penwortham_pid.toml`, so every sign-off run holds the views that it builds to them (3 of 3 equal on the release run). The GDS, scan netlist and chain description, extraction at both corners, the constraints of both modes and the slice plan and check build with `make views` (`doc/integration.rst`, Views).
 - `runs/signoff.csv` holds run 8's figures (`signoff run --record` on run 8).
@@ -29,25 +56,25 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup with 5% OCV | slack >= 0 at 115 MHz (`clk` 8.6957 ns, `lite_clk` 17.3913 ns), every mode and corner | slow +0.055 ns, typical +1.81 ns, fast +2.63 ns | run 8, ca56545 |
-| Hold | slack >= 0 | func: slow +0.053 ns, typical +0.063 ns, fast +0.015 ns; shift: slow +0.129 ns, typical +0.095 ns, fast +0.015 ns | run 8, ca56545 |
-| Clock skew at port registers | at most 0.5 ns | `clk` 0.398 ns at slow, 0.249 ns at typical, 0.173 ns at fast; `lite_clk` 0.020 ns | run 8, ca56545 |
-| Clock skew and insertion delay | reported | `clk` 2.67 to 3.45 ns at slow (skew 0.78 ns), 1.25 to 1.57 ns at fast; `lite_clk` 3.56 to 3.62 ns at slow, 1.52 to 1.55 ns at fast | `measure.tcl`, run 8, ca56545 |
-| Clock slew | at most 150 ps at typical | 96 ps | run 8, ca56545 |
-| Slew, load and fanout | within the Liberty limits | no pin over; worst slew lane 0's list `A_ADDR[0]` 0.454 ns at slow (limit 0.595 ns) | run 8, ca56545 |
-| Routing, antennas | clean | 0 router violations, 0 antenna violations | run 8, ca56545 |
-| DRC (kit's decks), LVS | clean | main decks and extra rules clean; LVS clean, with the SRAMs as black boxes | run 8, ca56545; extra rules on the release GDS, 4cceb53 |
-| Netlist against RTL and synthesis | equal | `rtl` 6 of 6 items, `equiv` 6 of 6, gate-level simulation 24 of 24 | run 8, ca56545 |
-| Static IR drop | within 3% per rail | VDD 0.082% (0.98 mV), VSS 0.080% (0.96 mV), with a feed every 100 um where the chip's TopMetal2 straps cross | run 8, ca56545 |
-| Power | reported | 87.3 mW on the workload at the typical corner (clock 33.3 mW, SRAMs 15.3 mW) | run 8, ca56545 |
-| Longest pass, full event | at most 1,000 cycles | 584 cycles | bench `test=workload`, run 8, ca56545 |
-| Longest pass of any event without errors | at most 1,000 cycles | 999 cycles (lane mix at the 399-entry limit) | bench `test=lanemix`, run 8, ca56545 |
-| Event (loading, six passes, results) | at most 7,590 cycles (66 us) | 5,129 cycles | bench `test=workload`, run 8, ca56545 |
-| Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, run 8, ca56545 |
-| Size | about 32,000 cells (estimate), at most 64,000 | 43,519 logic cells without buffers and ties, 7,159 flip-flops, LANES = 2; 61,914 cells after routing | sign-off `size`, run 8, ca56545 |
-| Utilization and outline | 53% at the start, width over height 1.5 | 53.47% at the start, in the outline frozen at 53.04%; 47.4% of the core outside the SRAMs after routing | floorplan check, CI on 0ceb634 (ca56545's netlist); `measure.tcl`, run 8 |
-| Coverage | 90% of lines and branches | 99.80% lines, 99.61% branches | sign-off `coverage`, run 8, ca56545 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors in `tb/mutants.rst` | sign-off `mutants`, run 8, ca56545 |
+| Clock, setup with 5% OCV | slack >= 0 at 115 MHz (`clk` 8.6957 ns, `lite_clk` 17.3913 ns), every mode and corner | slow +0.125 ns, typical +1.88 ns, fast +2.69 ns | run 10, 932e9b3 |
+| Hold | slack >= 0 | func: slow +0.099 ns, typical +0.081 ns, fast +0.043 ns; shift: slow +0.192 ns, typical +0.104 ns, fast +0.043 ns | run 10, 932e9b3 |
+| Clock skew at port registers | at most 0.5 ns | 0.285 ns at most, every clock and corner | run 10, 932e9b3 |
+| Clock skew and insertion delay | reported | `clk` 2.06 to 2.57 ns at slow (mean 2.42 ns, skew 0.51 ns), 0.92 to 1.15 ns at fast; `lite_clk` 2.45 to 2.54 ns at slow (mean 2.49 ns), 1.06 to 1.09 ns at fast | `measure.tcl`, run 10, 932e9b3 |
+| Clock slew | at most 150 ps at typical | 124 ps | run 10, 932e9b3 |
+| Slew, load and fanout | within the Liberty limits | no pin over | run 10, 932e9b3 |
+| Routing, antennas | clean | 0 router violations, 0 antenna violations | run 10, 932e9b3 |
+| DRC (kit's decks), LVS | clean | main decks clean; LVS clean, with the SRAMs as black boxes; extra rules on the 1.1 GDS started at the release (`make extra-drc`) and not finished when this landed | run 10, 932e9b3 |
+| Netlist against RTL and synthesis | equal | `rtl` 6 of 6 items, `equiv` 6 of 6, gate-level simulation 24 of 24 | run 10, 932e9b3 |
+| Static IR drop | within 3% per rail | 0.078% (0.94 mV) on the worse rail, with a feed every 100 um where the chip's TopMetal2 straps cross | run 10, 932e9b3 |
+| Power | reported | 71.5 mW on the workload at the typical corner (clock 17.8 mW, registers 28.1 mW, SRAMs 15.3 mW); 16.15 mW between events, 40.84 mW on average at 10 kHz | run 10, 932e9b3 |
+| Longest pass, full event | at most 1,000 cycles | 584 cycles | bench `test=workload`, run 10, 932e9b3 |
+| Longest pass of any event without errors | at most 1,000 cycles | 999 cycles (lane mix at the 399-entry limit) | bench `test=lanemix`, run 10, 932e9b3 |
+| Event (loading, six passes, results) | at most 7,590 cycles (66 us) | 5,129 cycles | bench `test=workload`, run 10, 932e9b3 |
+| Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, run 10, 932e9b3 |
+| Size | about 32,000 cells (estimate), at most 64,000 | 43,519 logic cells without buffers and ties, 7,159 flip-flops, LANES = 2; 61,014 cells after routing | sign-off `size`, run 10, 932e9b3 |
+| Utilization and outline | 53% at the start, width over height 1.5 | 53.47% at the start, in the outline frozen at 53.04%; 44.5% of the core outside the SRAMs after routing | floorplan check, CI on 0ceb634 (ca56545's netlist); `measure.tcl`, run 10, 932e9b3 |
+| Coverage | 90% of lines and branches | 99.80% lines, 99.61% branches | sign-off `coverage`, run 10, 932e9b3 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors in `tb/mutants.rst` | sign-off `mutants`, run 10, 932e9b3 |
 
 Figures from the bench come from the RTL with the kit's SRAM models. `runs/signoff.csv` holds the figures that the `record` check holds later runs to. Earlier layouts and their figures are in `runs/`.
 
@@ -55,11 +82,12 @@ Figures from the bench come from the RTL with the kit's SRAM models. `runs/signo
 
 Nothing that sign-off judges is open. These are open beyond it:
 
-- The clock-tree stage balances `lite_clk` and the port registers on the placement estimate, which puts `clk` later than the extraction does. On run 8 `lite_clk` reaches its registers 0.55 ns after the mean of `clk` at the slow corner (3.58 against 3.02 ns); the block times every transfer between the two with these arrivals, so it costs only slack. A balance of the port registers in the ECO stage, on the extraction, stopped on EST-0104 at its first new buffer and is not in the flow.
-- The hit inputs on Metal3 cannot cross the upright track table and route round its ends, up to 418 um on run 8 (101 nets over 200 um). Moving every west hit pin to Metal5 would avoid it (design review, F3).
-- The tree builder inserts chains of delay buffers to balance latency (twelve `buf_16` ahead of the port-register group on run 8), which sets the insertion delay near 3 ns at the slow corner.
-- Repair at global route stopped at -0.42 ns on run 8 (the sequencer's track-gain registers behind a weak `a21oi_1`); the extraction after detailed routing and the ECO stage closed it. Sign-off's worst setup path carries three hold delay cells (2.0 ns in all).
-- The kit's extra DRC rules are off in `signoff/penwortham_pid.toml`, as at a release, and every sign-off run leaves them out; `make extra-drc` runs them (77 minutes on run 8's layout, which passed).
+- The `clk` insertion delay is 2.57 ns at the slow corner against the release 1.1 target of 2.2 ns (`signoff/pending`, `clk_insertion_delay`). The tree builder's H-tree puts a buffer at every branch across the die, and its latency balancing then delays every branch to the deepest. A tree built level by level with a fanout of up to 8 would need about five levels where this one has ten or more.
+- The hit inputs on Metal3 cannot cross the upright track table and route round its ends, up to 423 um (101 nets over 200 um at global route). Moving every west hit pin to Metal5 would avoid it (design review, F3).
+- Repair at global route stops near -0.6 ns on the sequencer's track-gain registers behind a weak `a21oi_1` (-0.621 ns on run 9 and 10, -0.42 ns on run 8); the extraction after detailed routing (+0.314 ns) and the ECO stage close it.
+- 131 of lane 1's registers, its walk, stream and flip control, stand south of the corridor beside the loader, about 700 um from lane 1's list. The loader feeds them some 350 bits, and the placer keeps them there because moving them north would make more wires cross. 116 nets cross the corridor (80.7 mm routed, 52 of them, 29.6 mm, due to this placement), an estimated 0.2 mW; the worst setup path runs through them but stays south.
+- The kit's extra DRC rules are off in `signoff/penwortham_pid.toml`, as at a release, and every sign-off run leaves them out; `make extra-drc` runs them.
+- The idle power is measured in the `lanemix` run's idle stretch, where the bench still drives the hit bus and the stream's data with `s_axis_tvalid` low, so it includes the hit pipe's activity.
 
 Known weaknesses:
 
@@ -97,4 +125,4 @@ The test command is
 
 It runs the model's self-test, checks that the committed vectors are the generator's, runs `signoff run signoff/penwortham_pid.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement (`make place`), the floorplan and scan check, the scan shift simulation, and `signoff run --early` on the placed database.
 
-`make signoff` builds everything to GDS (`make synth floorplan scan pdn place cts route eco final views`), runs the sign-off command on it with `NUM_CORES` jobs, and then the project's own checks: the scan shift simulation and the four-state check on the final netlist, `measure.tcl` (insertion delay, skew and utilization) at the slow and fast corners, the slice check, and the Liberty check of each hand-off model against flat timing. `make views` writes every hand-off view into `views/penwortham_pid/` of the stage folder (`doc/integration.rst`, Views), and `make unit-picture` the floorplan picture coloured by unit. `make signoff-checks` runs only the own checks on an existing final database, and `make bad-inputs` shows each of them failing on a broken copy. `make eco SIGNOFF_PARASITICS=DIR` repairs the routed database with the extraction of a sign-off run whose parasitics folder is `DIR` (without it, the route stage's own, scaled to each corner as sign-off scales it). `make power-sources` writes the supply feed points, and `make routed-picture` the layout picture. `make extra-drc` runs the kit's extra DRC rules on the final layout (about 2.8 hours), and `make release-views` copies the abstract and the two timing models into `release/$(RELEASE)` (default 1.0). `LANES` (default 2), `NUM_CORES` (default 8) and `STAGE_DIR` (default `build/lanes2`) are make variables. Build output goes to `build/`.
+`make signoff` builds everything to GDS (`make synth floorplan scan pdn place cts route eco final views`), runs the sign-off command on it with `NUM_CORES` jobs, and then the project's own checks: the scan shift simulation and the four-state check on the final netlist, `measure.tcl` (insertion delay, skew and utilization) at the slow and fast corners, the slice check, and the Liberty check of each hand-off model against flat timing. `make views` writes every hand-off view into `views/penwortham_pid/` of the stage folder (`doc/integration.rst`, Views), and `make unit-picture` the floorplan picture coloured by unit. `make signoff-checks` runs only the own checks on an existing final database, and `make bad-inputs` shows each of them failing on a broken copy. `make eco SIGNOFF_PARASITICS=DIR` repairs the routed database with the extraction of a sign-off run whose parasitics folder is `DIR` (without it, the route stage's own, scaled to each corner as sign-off scales it). `make power-sources` writes the supply feed points, and `make routed-picture` the layout picture. `make extra-drc` runs the kit's extra DRC rules on the final layout (about 2.8 hours), and `make release-views` copies the abstract and the two timing models into `release/$(RELEASE)` (default 1.1). `make idle-power` runs sign-off's power check on the idle window of the `lanemix` run, and `make clock-report` breaks the clock network's power down by part from a sign-off power run (`runs/clock-power.rst`). `LANES` (default 2), `NUM_CORES` (default 8) and `STAGE_DIR` (default `build/lanes2`) are make variables. Build output goes to `build/`.
