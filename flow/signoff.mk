@@ -6,7 +6,7 @@ export SLICE_PLAN ?= $(STAGE_DIR)/slice_plan.txt
 
 OWN_CHECKS = scan-sim xprop measure-slow measure-fast slices liberty-slow liberty-fast
 
-.PHONY: signoff signoff-checks bad-inputs extra-drc idle-power clock-report
+.PHONY: signoff signoff-checks bad-inputs extra-drc idle-power clock-report path-classes
 
 # Run one step and keep its verdict, so that every step runs
 define step
@@ -99,3 +99,18 @@ CLOCK_SPEF ?= build/signoff/penwortham_pid/parasitics/typ_1p20V_25C.spef
 clock-report:
 	SIGNOFF_POWER=$(CLOCK_POWER) REPORT_DB=$(CLOCK_POWER)/layout/final.odb REPORT_SPEF=$(CLOCK_SPEF) \
 	  $(OPENROAD) -log $(STAGE_DIR)/clock_report_$(notdir $(patsubst %/,%,$(dir $(CLOCK_POWER)))).log $(SCRIPTS)/clock_report.tcl
+
+# Failing setup endpoints by path class, at the slow corner
+# CLASS_PARASITICS is placement or global_route (estimates from the database)
+# or a SPEF file, such as sign-off's parasitics/slow_1p08V_125C.spef; a
+# database from before the tree takes CLASS_TREE=0.
+CLASS_DB ?= build/signoff/penwortham_pid/layout/final.odb
+CLASS_PARASITICS ?= build/signoff/penwortham_pid/parasitics/slow_1p08V_125C.spef
+CLASS_TREE ?= 1
+CLASS_MODE ?= func
+CLASS_LABEL ?= $(CLASS_DB)
+CLASS_REPORT ?= $(STAGE_DIR)/classes_$(CLASS_MODE)_$(basename $(notdir $(CLASS_DB))).txt
+path-classes:
+	CLASS_DB=$(CLASS_DB) CLASS_PARASITICS=$(CLASS_PARASITICS) CLASS_TREE=$(CLASS_TREE) CLASS_MODE=$(CLASS_MODE) \
+	  CLASS_LABEL="$(CLASS_LABEL)" CLASS_REPORT=$(CLASS_REPORT) \
+	  $(OPENROAD) -log $(CLASS_REPORT:.txt=.log) $(SCRIPTS)/path_classes.tcl
