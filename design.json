@@ -21,8 +21,8 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.6957, "target_ns": 8.6957},
-    {"port": "lite_clk", "period_ns": 17.3913, "target_ns": 17.3913}
+    {"port": "clk", "period_ns": 8.0, "target_ns": 8.0},
+    {"port": "lite_clk", "period_ns": 16.0, "target_ns": 16.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "more_resets": [{"port": "lite_rst_n", "active": "low", "sync": false}],

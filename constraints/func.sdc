@@ -1,10 +1,11 @@
 # penwortham_pid functional mode
 
 # Clocks
-# clk is written as 8.69565 ns, exactly half of lite_clk. With 8.6957 ns OpenSTA
-# finds no common period and times lite_clk to clk paths against a 0.1 ps window.
-create_clock -name clk -period 8.69565 [get_ports clk]
-create_clock -name lite_clk -period 17.3913 [get_ports lite_clk]
+# Speed grade of release 1.2: clk at 125 MHz, and lite_clk, clk divided by two
+# outside the block and in phase with it, at 62.5 MHz. Release 1.1 ran them at
+# 8.69565 and 17.3913 ns; the specification's limits allow up to 8.6957 ns.
+create_clock -name clk -period 8.0 [get_ports clk]
+create_clock -name lite_clk -period 16.0 [get_ports lite_clk]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
@@ -33,6 +34,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
+
+# Slew limit of the flow's repairs
+# The kit's Liberty allows 2.5 ns, and repair left the gain broadcast's
+# a21oi_1 driving 138 fF at 1.76 ns of slew, 1.46 ns of run 10's worst path.
+# Placement, the tree and global route repair every net to FLOW_MAX_SLEW; the ECO
+# stage, the views and sign-off keep the Liberty's limits.
+if {![info exists ::env(SIGNOFF_MODE)] && [info exists ::env(FLOW_MAX_SLEW)]} {
+  set_max_transition $::env(FLOW_MAX_SLEW) [current_design]
+}
 
 # Port budgets from the mean clock arrival
 source /opt/signoff/sdc.tcl

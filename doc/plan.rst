@@ -6,7 +6,8 @@ ASIC. For each accepted event it takes the tracks, the hit pixels and the expect
 photon yield of every track on every hit, starts every track as a pion, and then
 flips one track hypothesis per pass to the alternative that raises the event's
 Poisson log-likelihood most. It is a flat hard macro in IHP SG13G2 with five SRAMs
-and about 32,000 standard cells, closed at 115 MHz.
+and about 32,000 standard cells, closed at 115 MHz (releases 1.0 and 1.1) and at
+125 MHz (release 1.2).
 
 The ports, the stream formats and the register map are in :doc:`interface`. This
 page gives the arithmetic, the units and their pipelines, the cycle budget, the
@@ -245,7 +246,8 @@ A pass takes the longest lane stream, the pipeline depth, the finaliser and arg-
 the decision, and the update of the chosen list with its own pipeline, followed by a
 gap of four cycles before the next pass reads. Loading takes one cycle per input
 beat, about 1,350 cycles for a full event. The event budget is 66 us, which is 7,590
-cycles at 115 MHz, for loading, six passes and the results.
+cycles at 115 MHz, for loading, six passes and the results; the 125 MHz grade keeps
+the same 7,590 cycles.
 
 The owning lane's single-port list must serve 512 evaluation reads and *n* update
 reads in every pass, so no schedule within the five memories keeps a pass under
@@ -381,12 +383,16 @@ Clocks and resets
      - Source
    * - ``clk``
      - ``clk``
-     - 8.6957 ns
+     - 8.0 ns (125 MHz)
      - Chip clock generator
    * - ``lite_clk``
      - ``lite_clk``
-     - 17.3913 ns
+     - 16.0 ns (62.5 MHz)
      - The same generator, ``clk`` divided by two; its rising edge meets every other ``clk`` rising edge
+
+The periods are those of the 125 MHz grade, release 1.2 (`Speed grades`_).
+Releases 1.0 and 1.1 run ``clk`` at 8.6957 ns (115 MHz) and ``lite_clk`` at
+17.3913 ns, the longest periods that the specification's limits allow.
 
 The two clocks are synchronous and timed together, so a transfer between them
 needs no synchroniser. A one-cycle ``clk`` pulse can fall between two ``lite_clk``
@@ -409,6 +415,103 @@ handshake outputs of each domain are held low from the second stage, so they clo
 one edge before the logic enters reset and open one edge after it leaves. Clock
 gates are forced open during reset so that the synchronous reset reaches every
 register. The hit pipe takes no reset.
+
+Speed grades
+~~~~~~~~~~~~
+
+============ ========= ============ ========== ===================================
+Grade        ``clk``   ``lite_clk`` Releases   Built from
+============ ========= ============ ========== ===================================
+115 MHz      8.6957 ns 17.3913 ns   1.0, 1.1   their own commits (README)
+125 MHz      8.0 ns    16.0 ns      1.2        this commit's ``constraints/func.sdc``
+============ ========= ============ ========== ===================================
+
+The function, every latency that this page fixes, the outline, the pins and every
+limit of the specification are the same in both grades. Scan shift stays at 25 MHz
+(40 ns) on every clock port.
+
+Port budgets keep the same nanoseconds, counted from the mean clock arrival at the
+registers: ``s_axis_*`` 3.5 ns in and out, ``hit_in_*`` and ``hit_out_*`` 3.9 ns,
+``m_axis_*`` 4.35 ns, ``s_axil_*`` 8.7 ns on ``lite_clk``, and the scan ports a
+quarter of the period. At 8.0 ns an input thus leaves the block 4.5 ns less the
+0.26 ns of uncertainty, against 5.2 ns at 115 MHz.
+
+The event budget stays 7,590 cycles (60.7 us at 125 MHz) and a pass at most
+1,000 cycles, with ``LIMITS`` unchanged, so the 399-entry rule of the interface stands.
+
+Update loop at 8.0 ns
+^^^^^^^^^^^^^^^^^^^^^
+
+The loop from the write register through the bypass select, the 32-bit add with
+clamping and the result multiplexer back to the write register is one cycle, and
+its two registers share their clock only down to the lane's clock gate, so skew
+cannot help it. Its budget at the slow corner, derated, in ns:
+
+=================================================== ============= =====================
+Stage                                               Budget        Run 10, measured
+=================================================== ============= =====================
+Clock-to-output of the select register              0.50          0.47
+Select fan-out to 32 bits (two buffer levels)       0.45          1.10 (buf_4, 3 buf_1)
+Base multiplexer                                    0.30          0.87 (o21ai_1, 0.97 ns slew)
+32-bit add, carry                                   3.50          3.57 (25 gate levels)
+Clamp: carry-out to the 32 result bits              0.60          0.61
+Result multiplexer                                  0.35          0.61 (with a buf_1)
+Wire                                                0.15          0.11
+Data path                                           5.85          7.54
+Setup, uncertainty, clock OCV less pessimism        0.78          0.37 + 0.26 + 0.14
+=================================================== ============= =====================
+
+Run 10's loop misses 8.0 ns by 0.372 ns. With a carry chain of 25 gate levels, as the
+flow's synthesis gives it, the loop fits 8.0 ns with 1.37 ns to spare once the
+select's fan-out and the base multiplexer are driven as the budget says, which is
+the repairs' job (`125 MHz changes`_). A prefix carry would take about 1.2 ns in
+place of 3.5.
+
+SRAM reads at 8.0 ns
+^^^^^^^^^^^^^^^^^^^^
+
+A read goes from the macro's clock to ``DOUT`` and into a register beside the macro
+with no logic between. The macros' slow models give 6.31 to 6.73 ns (512x64),
+6.45 to 6.86 ns (two-port 512x32) and 5.04 to 5.46 ns (64x64) over their tables. With
+the 5% derate, 0.05 ns of wire, a 0.35 ns setup, 0.26 ns of uncertainty and 0.10 ns
+of clock OCV, the two-port macro's read keeps 0.04 ns when the macro and its register
+are clocked together, the 512x64 0.18 ns and the 64x64 1.5 ns. Each macro clock
+therefore runs at least 0.2 ns ahead of its read registers. The address, data and
+enable paths into a macro pay for that lead; run 10's worst of them keeps 0.92 ns at
+8.0 ns with a lead of about 0.6 ns, so the lead stays between 0.2 and 0.9 ns.
+
+125 MHz changes
+^^^^^^^^^^^^^^^
+
+Each change comes from the class table of run 10 at 8.0 ns
+(``runs/grade125-step1.rst``), with its expected gain and its cost:
+
+#. The sequencer initialises the 64 tracks' hypotheses and gains from a register
+   copy of the header's accept (``init_tracks``), one cycle after the header.
+   Class: stream input to clock-gate enables, -0.640 ns on 37 endpoints, 0.85 ns of
+   it the gates' early clock. Expected: the class leaves the port, and the new path
+   from one register to the 64 gates keeps over 3 ns. Cost: one scan flip-flop
+   (about 60 um2 at placement entry), no pass cycle. No phase reads or writes a
+   track's hypothesis or gain in the cycle after the header (PHASE_LOAD), and an
+   assertion in ``pid_sequencer`` checks it in every simulation.
+#. The repairs at placement, the tree and global route hold every net to 0.75 ns
+   of slew at both corners (``FLOW_MAX_SLEW``), where the Liberty allows 2.5 ns.
+   The ECO stage, the final reports and the views keep the Liberty's limits, as
+   sign-off does. Classes: all; weak cells
+   take 0.7 to 3.1 ns of each class's worst path, 1.46 ns at one ``a21oi_1`` on the
+   worst. Expected: 0.5 to 1.5 ns on the arg-max, loader, update and log classes.
+   Cost: buffers and larger cells after placement, which the starting utilization
+   does not count; hold and clock power unchanged.
+#. Synthesis maps for the 8.0 ns period (``ABC_CLOCK_PERIOD_IN_PS``). Expected:
+   shorter carry chains. Trial: none; the flow's ABC area script gave the same
+   netlist at 8,000, 6,000 and 4,500 ps, so the adders' structure is unchanged and
+   the update loop relies on change 2.
+#. The tree, the hold margin and the ECO stage are release 1.1's. A new tree is not
+   built: it would give the worst path about 0.03 ns (``runs/grade125-step1.rst``).
+
+RTL changes cost no pass cycle in total, so ``lanemix`` and ``longlist`` at the
+399-entry limit keep 999 and 959 cycles. The starting utilization must stay inside
+53 +- 0.5% on the fixed outline; change 1 adds 0.002 points.
 
 Clock tree
 ~~~~~~~~~~

@@ -48,7 +48,15 @@ export SYNTH_HIERARCHICAL = 0
 # uses. slang names a parameterised module after its instance path.
 LANE_INDICES := $(shell seq 0 $$(($(LANES) - 1)))
 export SYNTH_KEEP_MODULES = $(foreach lane,$(LANE_INDICES),pid_lane$$penwortham_pid.g_lane[$(lane)].u_lane)
-export ABC_CLOCK_PERIOD_IN_PS = 8695.65
+# ABC maps for this period, without wires. At the clock's own period it kept
+# ripple carries in the saturating adders (run 10's worst paths).
+export ABC_CLOCK_PERIOD_IN_PS ?= 8000
+
+# Slew limit of the repairs at placement, the tree and global route
+# (constraints/func.sdc), in ns. The ECO stage, the final reports and the views
+# keep the Liberty's limits, as sign-off does, so it is passed to those three
+# stages alone.
+FLOW_MAX_SLEW ?= 0.75
 
 # The speed script leaves slow logic on this kit, and the area script maps for delay
 export ABC_AREA = 1

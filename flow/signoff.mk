@@ -77,10 +77,15 @@ extra-drc: final
 # has stopped at its ceiling, and ends 51 cycles before the repeated event. The
 # bench keeps driving the hit bus and the stream's data there with tvalid low.
 # The copy keeps the design's name, and adds to [power] only the keys that the
-# included power file does not set.
+# included power file does not set. The bench counts every delay in clk periods,
+# so the window is given in cycles (621,700 to 627,750 ns at 8.6957 ns) and
+# converted at design.json's clk period.
 IDLE_POWER_DIR = $(STAGE_DIR)/idle_power
-IDLE_FROM_NS = 621700
-IDLE_TO_NS = 627750
+IDLE_FROM_CYCLE = 71496
+IDLE_TO_CYCLE = 72191
+CLK_PERIOD_NS := $(shell python3 -c 'import json; print([c["period_ns"] for c in json.load(open("design.json"))["clocks"] if c["port"] == "clk"][0])')
+IDLE_FROM_NS = $(shell python3 -c 'print(round($(IDLE_FROM_CYCLE) * $(CLK_PERIOD_NS)))')
+IDLE_TO_NS = $(shell python3 -c 'print(round($(IDLE_TO_CYCLE) * $(CLK_PERIOD_NS)))')
 idle-power: final
 	@mkdir -p $(IDLE_POWER_DIR)
 	cp signoff/penwortham_pid.toml $(IDLE_POWER_DIR)/penwortham_pid.toml

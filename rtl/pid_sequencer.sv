@@ -232,6 +232,30 @@ module pid_sequencer #(
     end
   end
 
+  // Initialise the per-track registers in the cycle after the event's header
+  // The header's accept comes from s_axis_tvalid, which arrives 3.5 ns into the
+  // cycle, and it opened all 64 track clock gates, whose clocks run ahead of the
+  // registers they gate. The registered copy leaves the port one register. The
+  // header is accepted only in PHASE_IDLE and is followed by PHASE_LOAD, so the
+  // copy is high in PHASE_LOAD, where nothing reads or writes a track's
+  // hypothesis or gain. The earliest phase that does (RESULTS, for an event
+  // without tracks) begins the cycle after, with the initial values in place.
+  logic init_tracks;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_tracks <= 1'b0;
+    end else begin
+      init_tracks <= event_start;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && init_tracks) begin
+      assert (phase == PHASE_LOAD);
+    end
+  end
+
   // Keep the per-track hypothesis and gain behind one clock gate per track
   for (genvar t = 0; t < 64; t++) begin : g_track
     logic initialise;
@@ -240,7 +264,7 @@ module pid_sequencer #(
     logic [2:0] hyp;
     logic [23:0] gain;
 
-    assign initialise = rst || event_start;
+    assign initialise = rst || init_tracks;
     assign write = record && flip_track == 6'(t);
 
     pid_clock_gate u_gate (

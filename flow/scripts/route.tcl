@@ -225,6 +225,12 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement -verbose
 write_db $stage_dir/6_1_grt.odb
 
+# A trial stops here too, once repaired at global route
+if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "repaired"} {
+  puts "route: stopped after repair at global route for a trial"
+  exit
+}
+
 # Route in detail
 set route_arguments [list \
   -output_drc $stage_dir/route_drc.rpt \

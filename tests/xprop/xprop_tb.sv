@@ -4,7 +4,7 @@
 
 module xprop_tb;
 
-  localparam realtime CLK_PERIOD = 8.6957;
+  localparam realtime CLK_PERIOD = 8.0;
   localparam int RESET_CYCLES = 6;
   localparam int LITE_RESET_CYCLES = 6;
   localparam int IDLE_CYCLES = 16;
