@@ -253,7 +253,11 @@ proc fence_slices {slice_fences} {
         error "slices: [$inst getName] is wider than its column"
       }
       set x [expr {$left + 0.48 * floor(($right - $left - $width) / 0.96)}]
+      # A FIRM instance cannot move, so a resized one is freed for the move
+      set status [$inst getPlacementStatus]
+      $inst setPlacementStatus PLACED
       $inst setLocation [ord::microns_to_dbu $x] [lindex [$inst getLocation] 1]
+      $inst setPlacementStatus $status
     }
   }
   puts "slices: [llength $slice_fences] fences"
