@@ -49,7 +49,7 @@ $(STAGE_DIR)/pdn.inputs: $(STAGE_DIR)/2_scan.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/2_scan.odb $(SCRIPTS)/pdn.tcl,TABLE_PLACE)
 
 $(STAGE_DIR)/place.inputs: $(STAGE_DIR)/3_pdn.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/3_pdn.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/slices.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/3_pdn.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/slices.tcl $(SCRIPTS)/slice_sizes.tcl $(SCRIPTS)/scan.tcl $(SCRIPTS)/place.tcl,$(PLACE_SETTINGS))
 
 # Synthesis
 synth: $(STAGE_DIR)/synth.v

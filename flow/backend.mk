@@ -65,10 +65,10 @@ VIEWS_SETTINGS = SLOW_LIB_FILES FAST_LIB_FILES
 
 $(STAGE_DIR)/cts.inputs: $(PLACED_DB) FORCE
 	$(call fingerprint,$(PLACED_DB) constraints/func.sdc constraints/shift.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl \
-	  $(SCRIPTS)/cts.tcl $(SCRIPTS)/join_slices.tcl $(SCRIPTS)/hold_shift.tcl,$(CTS_SETTINGS))
+	  $(SCRIPTS)/cts.tcl $(SCRIPTS)/slice_sizes.tcl $(SCRIPTS)/join_slices.tcl $(SCRIPTS)/hold_shift.tcl,$(CTS_SETTINGS))
 
 $(STAGE_DIR)/route.inputs: $(STAGE_DIR)/5_cts.odb FORCE
-	$(call fingerprint,$(STAGE_DIR)/5_cts.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/route.tcl,$(ROUTE_SETTINGS))
+	$(call fingerprint,$(STAGE_DIR)/5_cts.odb constraints/func.sdc $(SCRIPTS)/corners.tcl $(SCRIPTS)/wire_rc.tcl $(SCRIPTS)/slice_sizes.tcl $(SCRIPTS)/route.tcl,$(ROUTE_SETTINGS))
 
 $(STAGE_DIR)/eco.inputs: $(STAGE_DIR)/6_route.odb FORCE
 	$(call fingerprint,$(STAGE_DIR)/6_route.odb $(STAGE_DIR)/6_route.spef $(SIGNOFF_SPEF) constraints/func.sdc \

@@ -724,6 +724,10 @@ foreach corner {slow fast} {
 write_db $stage_dir/5_cts_tree.odb
 
 # Repair setup at both corners
+# The slice registers keep their size (slice_sizes.tcl).
+source [file join [file dirname [info script]] slice_sizes.tcl]
+set slice_registers [fenced_registers]
+hold_slice_sizes $slice_registers 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # Remove chains of rebuffer cells and repair again without new buffers
@@ -768,6 +772,7 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 join_slices
 detailed_placement
 estimate_parasitics -placement
+hold_slice_sizes $slice_registers 0
 rebalance_lite $tolerance
 detailed_placement
 check_placement -verbose

@@ -119,6 +119,13 @@ proc remove_rebuffer_chains {} {
 }
 
 # Buffer the outputs and repair slew, capacitance, fanout and setup
+# The slice registers keep their size (slice_sizes.tcl).
+source $script_dir/slice_sizes.tcl
+set slice_registers {}
+foreach fence $slice_fences {
+  lappend slice_registers {*}[lindex $fence 2]
+}
+hold_slice_sizes $slice_registers 1
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
@@ -135,6 +142,7 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
 remove_rebuffer_chains
 detailed_placement
 check_placement -verbose
+hold_slice_sizes $slice_registers 0
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

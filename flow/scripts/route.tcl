@@ -204,6 +204,10 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
   puts "route: stopped after global route for a trial"
   exit
 }
+# The slice registers keep their size (slice_sizes.tcl).
+source [file join [file dirname [info script]] slice_sizes.tcl]
+set slice_registers [fenced_registers]
+hold_slice_sizes $slice_registers 1
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
@@ -218,6 +222,7 @@ join_slices
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
+hold_slice_sizes $slice_registers 0
 report_slack "after repair"
 
 # Repair antennas on the global routes
