@@ -237,9 +237,9 @@ module pid_sequencer #(
   // cycle, and it opened all 64 track clock gates, whose clocks run ahead of the
   // registers they gate. The registered copy leaves the port one register. The
   // header is accepted only in PHASE_IDLE and is followed by PHASE_LOAD, so the
-  // copy is high in PHASE_LOAD, where nothing reads or writes a track's
-  // hypothesis or gain. The earliest phase that does (RESULTS, for an event
-  // without tracks) begins the cycle after, with the initial values in place.
+  // copy is high in the first cycle of PHASE_LOAD, where nothing reads or writes
+  // a track's hypothesis or gain. Loading takes more cycles than that, so every
+  // later phase sees the initial values in place.
   logic init_tracks;
 
   always_ff @(posedge clk) begin
@@ -250,9 +250,17 @@ module pid_sequencer #(
     end
   end
 
+  logic init_checks_armed = 1'b0;
+
   always @(posedge clk) begin
-    if (!rst && init_tracks) begin
-      assert (phase == PHASE_LOAD);
+    if (rst) begin
+      init_checks_armed <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (init_checks_armed && !rst && init_tracks) begin
+      assert (phase == PHASE_LOAD && !record && !load_done);
     end
   end
 
