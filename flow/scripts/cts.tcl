@@ -37,7 +37,11 @@ proc leaf_latencies {buffer_name pins} {
 # Clock and repair buffers belong to no group, and the placer would push every
 # one of them out of the exclusive slice fences, hundreds of um at times. A
 # slice takes new cells only up to 85% of its area, so that it stays legal.
+# Size down a slice register that repair sized past its column
+source [file join [file dirname [info script]] slice_sizes.tcl]
+
 proc join_slices {} {
+  fit_fenced_registers
   set block [ord::get_db_block]
   set boxes {}
   set room {}
@@ -724,10 +728,6 @@ foreach corner {slow fast} {
 write_db $stage_dir/5_cts_tree.odb
 
 # Repair setup at both corners
-# The slice registers keep their size (slice_sizes.tcl).
-source [file join [file dirname [info script]] slice_sizes.tcl]
-set slice_registers [fenced_registers]
-hold_slice_sizes $slice_registers 1
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 
 # Remove chains of rebuffer cells and repair again without new buffers
@@ -772,7 +772,6 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(
 join_slices
 detailed_placement
 estimate_parasitics -placement
-hold_slice_sizes $slice_registers 0
 rebalance_lite $tolerance
 detailed_placement
 check_placement -verbose

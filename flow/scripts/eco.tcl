@@ -17,7 +17,11 @@ set block [ord::get_db_block]
 # Clock and repair buffers belong to no group, and the placer would push every
 # one of them out of the exclusive slice fences, hundreds of um at times. A
 # slice takes new cells only up to 85% of its area, so that it stays legal.
+# Size down a slice register that repair sized past its column
+source [file join [file dirname [info script]] slice_sizes.tcl]
+
 proc join_slices {} {
+  fit_fenced_registers
   set block [ord::get_db_block]
   set boxes {}
   set room {}

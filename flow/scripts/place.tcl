@@ -119,19 +119,23 @@ proc remove_rebuffer_chains {} {
 }
 
 # Buffer the outputs and repair slew, capacitance, fanout and setup
-# The slice registers keep their size (slice_sizes.tcl).
-source $script_dir/slice_sizes.tcl
-set slice_registers {}
-foreach fence $slice_fences {
-  lappend slice_registers {*}[lindex $fence 2]
-}
-hold_slice_sizes $slice_registers 1
 buffer_ports -outputs -buffer_cell sg13g2_buf_4
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 remove_rebuffer_chains
 
 # Fence the slices and place in detail
+# A slice register that repair sized past its column is sized to fit
+# (slice_sizes.tcl), and the later repairs buffer its loads instead.
+source $script_dir/slice_sizes.tcl
+set slice_entries {}
+foreach fence $slice_fences {
+  lassign [lindex $fence 1] left bottom right top
+  foreach inst [lindex $fence 2] {
+    lappend slice_entries [list $inst $left $right]
+  }
+}
+fit_slice_registers $slice_entries
 fence_slices $slice_fences
 detailed_placement
 optimize_mirroring
@@ -140,9 +144,9 @@ optimize_mirroring
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_buffering
 remove_rebuffer_chains
+fit_fenced_registers
 detailed_placement
 check_placement -verbose
-hold_slice_sizes $slice_registers 0
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }

@@ -14,7 +14,11 @@ set block [ord::get_db_block]
 # Clock and repair buffers belong to no group, and the placer would push every
 # one of them out of the exclusive slice fences, hundreds of um at times. A
 # slice takes new cells only up to 85% of its area, so that it stays legal.
+# Size down a slice register that repair sized past its column
+source [file join [file dirname [info script]] slice_sizes.tcl]
+
 proc join_slices {} {
+  fit_fenced_registers
   set block [ord::get_db_block]
   set boxes {}
   set room {}
@@ -204,10 +208,6 @@ if {[info exists ::env(ROUTE_STOP)] && $::env(ROUTE_STOP) eq "grt"} {
   puts "route: stopped after global route for a trial"
   exit
 }
-# The slice registers keep their size (slice_sizes.tcl).
-source [file join [file dirname [info script]] slice_sizes.tcl]
-set slice_registers [fenced_registers]
-hold_slice_sizes $slice_registers 1
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) -verbose
@@ -222,7 +222,6 @@ join_slices
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/route_congestion_repair.rpt
 estimate_parasitics -global_routing
-hold_slice_sizes $slice_registers 0
 report_slack "after repair"
 
 # Repair antennas on the global routes
