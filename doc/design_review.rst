@@ -9,7 +9,10 @@ Rows C1 to C5 come from a second reading of the plan. Rows F1 to F5 come from a
 reading of the plan's floorplan, clock tree and hold sections alone, against the
 requirements, after the track table was stood upright. Rows K1 to K7 come from a
 reading of the clocking sections alone, against the requirements, after the
-clock tree was rebuilt for power in release 1.1.
+clock tree was rebuilt for power in release 1.1. Rows G1 to G5 are the findings that
+the 125 MHz grade's plan had to answer, and rows G6 to G16 come from a reading of that
+plan (``doc/plan.rst``, Speed grades) and its RTL change alone, against the
+requirements.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +263,118 @@ clock tree was rebuilt for power in release 1.1.
      - The closing run's tree-stage estimate is compared with its extraction in
        the run record.
      - ``measure-slow`` and ``measure-fast`` against the tree stage's log
+   * - G1
+     - The lane-mix event at the 399-entry limit takes 999 cycles a pass, one under
+       the 1,000-cycle bound, so a register added to the pass's loop (stream, sums,
+       arg-max, decision, update) breaks it.
+     - Serious
+     - No 125 MHz change touches the pass's loop. ``init_tracks`` acts in the first
+       cycle of loading only.
+     - ``lanemix`` (999 cycles) and ``longlist`` (959 cycles at 399 entries),
+       sign-off ``bench`` on the closing run
+   * - G2
+     - The outline is fixed and the floorplan check holds the starting utilization
+       to 53 +- 0.5%; at 53.37% an RTL addition has about 3,600 um2.
+     - Moderate
+     - The only addition is one scan flip-flop. Cells that repair adds after
+       placement do not count.
+     - ``make check_floorplan`` (starting utilization) on the closing run
+   * - G3
+     - Global route read run 10's worst class 0.75 ns worse than the extraction, so a
+       trial judged at global route alone can be routed for nothing or dropped wrongly.
+     - Moderate
+     - ``make path-classes`` gives each class at global route and on the extraction;
+       the offsets are in ``runs/grade125-step1.rst``, and trials are judged class
+       by class with them.
+     - ``runs/grade125-step1.rst``, the closing run's class tables
+   * - G4
+     - A new clock tree may be credited with more than it gives the worst path.
+     - Low
+     - On run 10's worst path the launch is 0.04 ns early without derates and the
+       derates cost 0.21 ns; a 2.2 ns tree would save about 0.03 ns. No new kind
+       of tree is built, and ``clk_insertion_delay`` stays pending.
+     - ``runs/grade125-step1.rst``
+   * - G5
+     - At 8.0 ns the two-port macro's read keeps 0.04 ns when the macro is clocked
+       with its register, and nothing sets the macros' clock lead.
+     - Moderate
+     - The plan derives the read budget from the macros' slow models. Run 10's reads
+       keep 0.86 ns and more at 8.0 ns, with leads of 0.7 to 0.95 ns.
+     - Macro rows of ``make path-classes`` on the closing run, sign-off ``slack``
+   * - G6
+     - The assertion on ``init_tracks`` rechecked only the phase register, had no
+       guard before the first reset, and is absent from netlist simulation.
+     - Low
+     - It waits for the first reset and checks PHASE_LOAD with no RECORD write and
+       no end of loading. That no reader is active in PHASE_LOAD is argued in the
+       plan from the units' phases; netlist simulation carries no assertion.
+     - Every RTL simulation of the bench; with the condition mutated to
+       PHASE_IDLE the bench fails 11 of 16 runs
+   * - G7
+     - The update-loop budget tabled a path from the add stage's
+       ``add_match_history``, which is no loop.
+     - Moderate
+     - The table now follows the loop from the write register through
+       ``sum_on_write`` and back (run 10 at 8.0 ns: -0.050 ns in lane 0, +0.051 ns
+       in lane 1), and names the other path apart.
+     - Update-loop class of ``make path-classes`` on the closing run
+   * - G8
+     - The measured column did not add up, and the spare time of the budget rested
+       on no trial.
+     - Moderate
+     - The column is taken from one path report and adds up; the closing run's
+       class table gives the measured slack.
+     - The closing run's class tables
+   * - G9
+     - Ports (-0.340 ns), other clock-gate enables (-0.370 ns) and other (-0.469 ns)
+       had no planned fix.
+     - Moderate
+     - Weak cells take 1.3 to 3.1 ns of each of their worst paths, which change 2
+       addresses; ``s_axis_tvalid`` still reaches the loader's registers.
+     - The closing run's class tables
+   * - G10
+     - Run 10's track table reads later than its registers, against the plan's
+       rule of a lead of at least 0.2 ns, and no script holds the lead.
+     - Low
+     - The plan states what each macro needs (the lists and accumulators no
+       later than their registers) and that the flow does not set it.
+     - Macro rows of ``make path-classes`` on the closing run
+   * - G11
+     - A background beat takes two cycles, so a full event loads in about 1,600
+       cycles, not 1,350, and loading plus six 1,000-cycle passes and the results
+       would exceed 7,590 cycles; the bound holds only because the last pass has
+       no update, which the plan does not argue.
+     - Moderate
+     - Not fixed in this release. The measured figure is the workload's 5,129
+       cycles; no bench run builds the worst-case event.
+     - ``workload`` (5,129 cycles); the worst case is not run
+   * - G12
+     - Sign-off compares the built views with release 1.1's.
+     - Moderate
+     - The closing run's views become release 1.2 and ``[[rebuilt]]`` points at
+       them.
+     - sign-off ``rebuilt``
+   * - G13
+     - The plan's synthesis change named no trial, and ``flow/config.mk`` said that
+       the target had changed the adders.
+     - Low
+     - Trials tA to tC are recorded; the comment says the area script ignores the
+       target.
+     - ``runs/grade125-trials.rst``
+   * - G14
+     - The plan's starting utilization (53.44%) is stale.
+     - Low
+     - The closing run's floorplan check gives the figure in the README.
+     - ``make check_floorplan``
+   * - G15
+     - "No new tree is built" hid that the tree is rebuilt on the new placement and
+       that the clock-gate classes lose 0.60 to 0.85 ns to early gate clocks.
+     - Low
+     - Reworded; the gate classes are named.
+     - The closing run's class tables
+   * - G16
+     - The plan gave the earlier releases' period as 8.6957 ns where their SDC says
+       8.69565 ns, and the RTL comment gave the first reading phase as the next cycle.
+     - Low
+     - Both corrected.
+     - None needed

@@ -391,8 +391,8 @@ Clocks and resets
      - The same generator, ``clk`` divided by two; its rising edge meets every other ``clk`` rising edge
 
 The periods are those of the 125 MHz grade, release 1.2 (`Speed grades`_).
-Releases 1.0 and 1.1 run ``clk`` at 8.6957 ns (115 MHz) and ``lite_clk`` at
-17.3913 ns, the longest periods that the specification's limits allow.
+Releases 1.0 and 1.1 run ``clk`` at 115 MHz, 8.69565 ns in their SDC (the limits'
+8.6957 ns, written as exactly half of ``lite_clk``), and ``lite_clk`` at 17.3913 ns.
 
 The two clocks are synchronous and timed together, so a transfer between them
 needs no synchroniser. A one-cycle ``clk`` pulse can fall between two ``lite_clk``
@@ -442,30 +442,35 @@ The event budget stays 7,590 cycles (60.7 us at 125 MHz) and a pass at most
 Update loop at 8.0 ns
 ^^^^^^^^^^^^^^^^^^^^^
 
-The loop from the write register through the bypass select, the 32-bit add with
-clamping and the result multiplexer back to the write register is one cycle, and
-its two registers share their clock only down to the lane's clock gate, so skew
-cannot help it. Its budget at the slow corner, derated, in ns:
+The loop runs from the write register through the add with clamping
+(``sum_on_write``) and the result multiplexer back to the write register, one
+cycle. The bypass selects (``add_match_write``, ``add_match_history``) and the base
+multiplexer lie outside it, between the add stage's registers and the write
+register. Skew cannot help a loop: what one of its registers gains, the path back
+loses. Its budget at the slow corner, derated, in ns, against run 10's worst loop
+path at 8.0 ns (lane 0, ``sram_write_data[3]`` to ``sram_write_data[21]``):
 
-=================================================== ============= =====================
-Stage                                               Budget        Run 10, measured
-=================================================== ============= =====================
-Clock-to-output of the select register              0.50          0.47
-Select fan-out to 32 bits (two buffer levels)       0.45          1.10 (buf_4, 3 buf_1)
-Base multiplexer                                    0.30          0.87 (o21ai_1, 0.97 ns slew)
-32-bit add, carry                                   3.50          3.57 (25 gate levels)
-Clamp: carry-out to the 32 result bits              0.60          0.61
-Result multiplexer                                  0.35          0.61 (with a buf_1)
-Wire                                                0.15          0.11
-Data path                                           5.85          7.54
-Setup, uncertainty, clock OCV less pessimism        0.78          0.37 + 0.26 + 0.14
-=================================================== ============= =====================
+=================================================== ======== =====================
+Stage                                               Budget   Run 10, measured
+=================================================== ======== =====================
+Clock-to-output of the write register               0.55     0.59
+Its fan-out to the adder                            0.20     0.39 (buf_1)
+Operand gating and the 32-bit carry (30 levels)     4.50     4.96
+Clamp: carry-out to the 32 result bits              0.45     0.75 (buf_4, buf_2)
+Result multiplexer                                  0.35     0.44
+Data path                                           6.05     7.13
+Setup and uncertainty                               0.64     0.38 + 0.26
+Launch late against capture, less the pessimism     0.30     0.38 - 0.10
+Total                                               6.99     8.05 (slack -0.050)
+=================================================== ======== =====================
 
-Run 10's loop misses 8.0 ns by 0.372 ns. With a carry chain of 25 gate levels, as the
-flow's synthesis gives it, the loop fits 8.0 ns with 1.37 ns to spare once the
-select's fan-out and the base multiplexer are driven as the budget says, which is
-the repairs' job (`125 MHz changes`_). A prefix carry would take about 1.2 ns in
-place of 3.5.
+Lane 1's loop keeps +0.051 ns on run 10. The carry chain is the flow's synthesis of
+the adder (ABC's area script); driven as the budget says, the loop keeps about
+1.0 ns. The update stage's other paths into the write register start at the add
+stage's registers and carry the bypass select's fan-out to 32 bits as well: run
+10's worst of them (``add_match_history`` to ``sram_write_data[18]``, -0.372 ns)
+spends 1.10 ns in a buf_4 and three buf_1 and 0.87 ns in an ``o21ai_1`` at 0.97 ns
+of slew, which change 2 below addresses.
 
 SRAM reads at 8.0 ns
 ^^^^^^^^^^^^^^^^^^^^
@@ -475,10 +480,14 @@ with no logic between. The macros' slow models give 6.31 to 6.73 ns (512x64),
 6.45 to 6.86 ns (two-port 512x32) and 5.04 to 5.46 ns (64x64) over their tables. With
 the 5% derate, 0.05 ns of wire, a 0.35 ns setup, 0.26 ns of uncertainty and 0.10 ns
 of clock OCV, the two-port macro's read keeps 0.04 ns when the macro and its register
-are clocked together, the 512x64 0.18 ns and the 64x64 1.5 ns. Each macro clock
-therefore runs at least 0.2 ns ahead of its read registers. The address, data and
-enable paths into a macro pay for that lead; run 10's worst of them keeps 0.92 ns at
-8.0 ns with a lead of about 0.6 ns, so the lead stays between 0.2 and 0.9 ns.
+are clocked together, the 512x64 0.17 ns and the 64x64 1.5 ns. The lists' and the
+accumulators' clocks must therefore arrive no later than their read registers', and
+a lead gives the read that much more. The address, data and enable paths into a
+macro pay for the lead. On run 10 at 8.0 ns the reads keep 0.86 to 0.99 ns (leads
+of 0.7 to 0.95 ns) and the track table's 1.28 ns (its clock about 0.2 ns after
+its registers), and the worst path into a macro keeps 0.92 ns. Nothing in the flow
+sets the lead; the tree builder balances the macros with their registers, and the
+closing run's class report gives each macro's read and input slack.
 
 125 MHz changes
 ^^^^^^^^^^^^^^^
@@ -501,13 +510,20 @@ Each change comes from the class table of run 10 at 8.0 ns
    take 0.7 to 3.1 ns of each class's worst path, 1.46 ns at one ``a21oi_1`` on the
    worst. Expected: 0.5 to 1.5 ns on the arg-max, loader, update and log classes.
    Cost: buffers and larger cells after placement, which the starting utilization
-   does not count; hold and clock power unchanged.
-#. Synthesis maps for the 8.0 ns period (``ABC_CLOCK_PERIOD_IN_PS``). Expected:
-   shorter carry chains. Trial: none; the flow's ABC area script gave the same
-   netlist at 8,000, 6,000 and 4,500 ps, so the adders' structure is unchanged and
-   the update loop relies on change 2.
-#. The tree, the hold margin and the ECO stage are release 1.1's. A new tree is not
-   built: it would give the worst path about 0.03 ns (``runs/grade125-step1.rst``).
+   does not count; hold and clock power unchanged. A slice register that repair
+   sizes past its column is sized back to the largest cell that fits
+   (``flow/scripts/slice_sizes.tcl``), and its loads are buffered instead.
+#. Synthesis takes the grade's period as ABC's target (``ABC_CLOCK_PERIOD_IN_PS``).
+   Trials tA to tC (``runs/grade125-trials.rst``) gave the same netlist at 8,000,
+   6,000 and 4,500 ps: ABC's area script maps without regard to the target, so the
+   adders keep their carry chains and the update loop relies on change 2.
+#. The tree stage's scripts, the hold margin and the ECO stage are release 1.1's,
+   and the tree is built again on the new placement. No new kind of tree is
+   built: on the worst path a tree that met 2.2 ns would save about 0.03 ns of
+   derates (``runs/grade125-step1.rst``). The clock-gate enable classes lose 0.60
+   to 0.85 ns to the gates' early clocks; change 1 takes the port out of the
+   worst of them, and the rest are left to the repairs. ``clk_insertion_delay``
+   stays open.
 
 RTL changes cost no pass cycle in total, so ``lanemix`` and ``longlist`` at the
 399-entry limit keep 999 and 959 cycles. The starting utilization must stay inside

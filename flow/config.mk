@@ -48,8 +48,9 @@ export SYNTH_HIERARCHICAL = 0
 # uses. slang names a parameterised module after its instance path.
 LANE_INDICES := $(shell seq 0 $$(($(LANES) - 1)))
 export SYNTH_KEEP_MODULES = $(foreach lane,$(LANE_INDICES),pid_lane$$penwortham_pid.g_lane[$(lane)].u_lane)
-# ABC maps for this period, without wires. At the clock's own period it kept
-# ripple carries in the saturating adders (run 10's worst paths).
+# ABC's target, the grade's clk period. The area script below maps without
+# regard to it: 8,000, 6,000 and 4,500 ps gave the same netlist
+# (runs/grade125-trials.rst), with carry chains in the saturating adders.
 export ABC_CLOCK_PERIOD_IN_PS ?= 8000
 
 # Slew limit of the repairs at placement, the tree and global route
