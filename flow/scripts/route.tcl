@@ -225,7 +225,11 @@ estimate_parasitics -global_routing
 report_slack "after repair"
 
 # Repair antennas on the global routes
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Two rounds: on run 11 the third round put two diodes in a gcell beside the
+# track table that had no capacity left, and the incremental route stopped
+# (GRT-0232). The few violations that two rounds leave (three on run 11) go to
+# the rounds after detailed routing.
+repair_antennas sg13g2_antennanp -iterations 2 -ratio_margin 30
 check_placement -verbose
 write_db $stage_dir/6_1_grt.odb
 
