@@ -16,3 +16,23 @@ area in Yosys's count); only the source paths in their attributes differ. ABC's 
 script (``ABC_AREA = 1``), which the flow uses because the speed script leaves slower
 logic on this kit, maps without regard to the target. The adders' carry chains
 therefore stay as they are, and tB and tC were stopped at placement.
+
+Repair slew 0.5 ns (tD)
+-----------------------
+
+The flow of 1901788 with ``FLOW_MAX_SLEW = 0.5`` against the closing run's 0.75 ns,
+from the same netlist (in tB's folder, four threads). Slow-corner setup at 8.0 ns, in ns
+(TNS in brackets), from each stage's log:
+
+============================ ================== ==================
+Stage                        tD, 0.5 ns         Run 11, 0.75 ns
+============================ ================== ==================
+Tree, after repair           -0.297 (-2.9)      +0.005 (0.0)
+Global route, before repair  -0.861 (-162.9)    -0.795 (-377.4)
+Global route, after repair   -0.541 (-11.6)     -0.386 (-5.5)
+============================ ================== ==================
+
+At 0.5 ns placement sized 20 slice registers past their columns (fitted back by
+``slice_sizes.tcl``) and the extra buffers cost more than the sharper edges gave.
+The closing run keeps 0.75 ns. Hold after repair was +0.172 ns (tD) and +0.136 ns
+(run 11) at the slow corner, +0.050 ns at the fast corner in both.
