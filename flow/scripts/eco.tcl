@@ -492,11 +492,67 @@ if {[dict size $clock_nets] > 0} {
 guarded_repair repair_design -slew_margin 20 -cap_margin 10 -verbose
 repair_driver_slew
 
-# Repair with sizing and new buffers only
+# New buffers that drive another new buffer
+# Returns the names of every new buffer in a chain of two or more.
+proc new_buffer_chains {} {
+  set new {}
+  foreach inst [$::block getInsts] {
+    if {[dict exists $::before [$inst getName]]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set cell [lindex [get_lib_cells [$master getName]] 0]
+    if {$cell eq "" || ![get_property $cell is_buffer]} continue
+    dict set new [$inst getName] $inst
+  }
+  set members {}
+  dict for {name inst} $new {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set source [[$driver getInst] getName]
+      if {[dict exists $new $source]} {
+        dict set members $name 1
+        dict set members $source 1
+      }
+    }
+  }
+  return [dict keys $members]
+}
+
+# Repair setup by sizing only
 # Pin swaps, cloning and buffer removal would rewire nets that the router has
-# finished, so they are left out.
+# finished, so they are left out. New buffers are left out too: on run 11's
+# routed database the resizer strung 82 of its 84 setup buffers into two chains
+# of 45 and 37 sg13g2_buf_1 ahead of two update-stage registers, which it read as
+# a 0.024 ns gain and the extraction after routing as a 1.1 ns loss (-1.014 ns
+# against +0.103 ns). Sizing alone had taken it from -0.149 to +0.079 ns.
 guarded_repair repair_timing -setup -setup_margin $eco_setup_margin \
-  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose
+set chains [new_buffer_chains]
+puts "eco: [llength $chains] new buffers in chains after the setup repair"
+if {[llength $chains] > 0} {
+  # remove_buffers strips every buffer, the clock tree too, when its argument is
+  # empty or names nothing it finds (escaped names are not found), so it gets
+  # the timer's own instances, each one checked
+  set chained {}
+  foreach name $chains {
+    set instance [sta::find_instance $name]
+    if {$instance eq "" || $instance eq "NULL"} {
+      error "eco: chained buffer $name not found by the timer"
+    }
+    lappend chained $instance
+  }
+  set count [llength [$block getInsts]]
+  remove_buffers {*}$chained
+  set removed [expr {$count - [llength [$block getInsts]]}]
+  if {$removed != [llength $chains]} {
+    error "eco: removed $removed buffers for [llength $chains] chained ones"
+  }
+  puts "eco: removed $removed chained buffers"
+}
 guarded_repair repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(HOLD_SETUP_MARGIN) \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
 # Hold buffers at the root of a long net can break the slew limit again
