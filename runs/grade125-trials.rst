@@ -36,3 +36,38 @@ At 0.5 ns placement sized 20 slice registers past their columns (fitted back by
 ``slice_sizes.tcl``) and the extra buffers cost more than the sharper edges gave.
 The closing run keeps 0.75 ns. Hold after repair was +0.172 ns (tD) and +0.136 ns
 (run 11) at the slow corner, +0.050 ns at the fast corner in both.
+
+Run 11: the closing run and the ECO stage's buffer chains
+---------------------------------------------------------
+
+Run 11 is ``make signoff`` (eight threads) on a clean checkout of 8bbcc6d with an
+empty build folder, 148 minutes to the end of its own checks. Its stages up to
+detailed routing equal the figures above; detailed routing read +0.285 ns at the
+slow corner on the route stage's own extraction.
+
+Sign-off gave ``SIGNOFF FAIL`` on ``slack``, and on ``rebuilt`` and ``record``, which
+still hold release 1.1's views and figures: two endpoints missed setup, by -1.283 and -1.241 ns, both
+lane 1's ``u_update.sram_write_data``, from ``add_match_history``. Every other
+check passed, among them hold (+0.042 ns), the clocks, power (79.3 mW), DRC, LVS,
+``rtl`` and ``equiv``, and all seven own checks.
+
+Both paths ran through a chain of ``sg13g2_buf_1`` that the ECO stage's setup repair
+had inserted: 45 and 37 ``rebuffer`` cells in series, 82 of the 84 buffers that it
+added, all placed within 30 um of one another, between the carry chain and the
+adder's last gates.
+The chain on the worst path took 4.97 ns. The resizer's table shows how it came:
+
+======================================= ============ =========================
+Point of the ECO stage's setup repair   Slow setup   Cells
+======================================= ============ =========================
+Before repair (scaled extraction)       -0.149 ns
+After sizing                            +0.079 ns    12 resized
+After buffering                         +0.103 ns    84 buffers, 82 in chains
+After rerouting (stage's extraction)    -1.014 ns
+Sign-off                                -1.283 ns
+======================================= ============ =========================
+
+The stage now repairs setup by sizing alone (``-skip_buffering``) and removes any
+chain of new buffers that a later repair leaves (``flow/scripts/eco.tcl``,
+d5590e2). On run 11's database the check found the 82 chained buffers and removed
+exactly those.
