@@ -23,15 +23,15 @@ extra_rules = false
 # Views of release 1.1, copied by make release-views from run 10; each run's own
 # views must equal them
 [[rebuilt]]
-committed = "release/1.1/penwortham_pid.lef"
+committed = "release/1.2/penwortham_pid.lef"
 built = "$stage/views/penwortham_pid/penwortham_pid.lef"
 
 [[rebuilt]]
-committed = "release/1.1/penwortham_pid_slow.lib"
+committed = "release/1.2/penwortham_pid_slow.lib"
 built = "$stage/views/penwortham_pid/penwortham_pid_slow.lib"
 
 [[rebuilt]]
-committed = "release/1.1/penwortham_pid_fast.lib"
+committed = "release/1.2/penwortham_pid_fast.lib"
 built = "$stage/views/penwortham_pid/penwortham_pid_fast.lib"
 
 [[macro]]

@@ -125,4 +125,4 @@ The test command is
 
 It runs the model's self-test, checks that the committed vectors are the generator's, runs `signoff run signoff/penwortham_pid.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement (`make place`), the floorplan and scan check, the scan shift simulation, and `signoff run --early` on the placed database.
 
-`make signoff` builds everything to GDS (`make synth floorplan scan pdn place cts route eco final views`), runs the sign-off command on it with `NUM_CORES` jobs, and then the project's own checks: the scan shift simulation and the four-state check on the final netlist, `measure.tcl` (insertion delay, skew and utilization) at the slow and fast corners, the slice check, and the Liberty check of each hand-off model against flat timing. `make views` writes every hand-off view into `views/penwortham_pid/` of the stage folder (`doc/integration.rst`, Views), and `make unit-picture` the floorplan picture coloured by unit. `make signoff-checks` runs only the own checks on an existing final database, and `make bad-inputs` shows each of them failing on a broken copy. `make eco SIGNOFF_PARASITICS=DIR` repairs the routed database with the extraction of a sign-off run whose parasitics folder is `DIR` (without it, the route stage's own, scaled to each corner as sign-off scales it). `make power-sources` writes the supply feed points, and `make routed-picture` the layout picture. `make extra-drc` runs the kit's extra DRC rules on the final layout (about 2.8 hours), and `make release-views` copies the abstract and the two timing models into `release/$(RELEASE)` (default 1.1). `make idle-power` runs sign-off's power check on the idle window of the `lanemix` run, and `make clock-report` breaks the clock network's power down by part from a sign-off power run (`runs/clock-power.rst`). `LANES` (default 2), `NUM_CORES` (default 8) and `STAGE_DIR` (default `build/lanes2`) are make variables. Build output goes to `build/`.
+`make signoff` builds everything to GDS (`make synth floorplan scan pdn place cts route eco final views`), runs the sign-off command on it with `NUM_CORES` jobs, and then the project's own checks: the scan shift simulation and the four-state check on the final netlist, `measure.tcl` (insertion delay, skew and utilization) at the slow and fast corners, the slice check, and the Liberty check of each hand-off model against flat timing. `make views` writes every hand-off view into `views/penwortham_pid/` of the stage folder (`doc/integration.rst`, Views), and `make unit-picture` the floorplan picture coloured by unit. `make signoff-checks` runs only the own checks on an existing final database, and `make bad-inputs` shows each of them failing on a broken copy. `make eco SIGNOFF_PARASITICS=DIR` repairs the routed database with the extraction of a sign-off run whose parasitics folder is `DIR` (without it, the route stage's own, scaled to each corner as sign-off scales it). `make power-sources` writes the supply feed points, and `make routed-picture` the layout picture. `make extra-drc` runs the kit's extra DRC rules on the final layout (about 2.8 hours), and `make release-views` copies the abstract and the two timing models into `release/$(RELEASE)` (default 1.2). `make idle-power` runs sign-off's power check on the idle window of the `lanemix` run, and `make clock-report` breaks the clock network's power down by part from a sign-off power run (`runs/clock-power.rst`). `LANES` (default 2), `NUM_CORES` (default 8) and `STAGE_DIR` (default `build/lanes2`) are make variables. Build output goes to `build/`.
