@@ -10,9 +10,9 @@ reading of the plan's floorplan, clock tree and hold sections alone, against the
 requirements, after the track table was stood upright. Rows K1 to K7 come from a
 reading of the clocking sections alone, against the requirements, after the
 clock tree was rebuilt for power in release 1.1. Rows G1 to G5 are the findings that
-the 125 MHz grade's plan had to answer, and rows G6 to G16 come from a reading of that
+the 125 MHz grade's plan had to answer, rows G6 to G16 come from a reading of that
 plan (``doc/plan.rst``, Speed grades) and its RTL change alone, against the
-requirements.
+requirements, and row G17 from the sign-off of run 11.
 
 .. list-table::
    :header-rows: 1
@@ -271,14 +271,15 @@ requirements.
      - No 125 MHz change touches the pass's loop. ``init_tracks`` acts in the first
        cycle of loading only.
      - ``lanemix`` (999 cycles) and ``longlist`` (959 cycles at 399 entries),
-       sign-off ``bench`` on the closing run
+       sign-off ``bench`` on run 11, the closing run
    * - G2
      - The outline is fixed and the floorplan check holds the starting utilization
        to 53 +- 0.5%; at 53.37% an RTL addition has about 3,600 um2.
      - Moderate
      - The only addition is one scan flip-flop. Cells that repair adds after
        placement do not count.
-     - ``make check_floorplan`` (starting utilization) on the closing run
+     - ``make check_floorplan`` (starting utilization): 53.47% on 407210c in CI,
+       0.03 points inside the band
    * - G3
      - Global route read run 10's worst class 0.75 ns worse than the extraction, so a
        trial judged at global route alone can be routed for nothing or dropped wrongly.
@@ -286,7 +287,9 @@ requirements.
      - ``make path-classes`` gives each class at global route and on the extraction;
        the offsets are in ``runs/grade125-step1.rst``, and trials are judged class
        by class with them.
-     - ``runs/grade125-step1.rst``, the closing run's class tables
+     - ``runs/grade125-step1.rst``; on run 11 global route read the update class
+       0.47 ns worse than sign-off (-0.395 against +0.076 ns), past the 0.30 ns
+       offset of step 1 (``runs/grade125-trials.rst``)
    * - G4
      - A new clock tree may be credited with more than it gives the worst path.
      - Low
@@ -300,7 +303,8 @@ requirements.
      - Moderate
      - The plan derives the read budget from the macros' slow models. Run 10's reads
        keep 0.86 ns and more at 8.0 ns, with leads of 0.7 to 0.95 ns.
-     - Macro rows of ``make path-classes`` on the closing run, sign-off ``slack``
+     - Macro rows of ``make path-classes`` on run 11: reads keep 0.85 to 0.97 ns,
+       address, data and enable 0.93 ns or more; sign-off ``slack``
    * - G6
      - The assertion on ``init_tracks`` rechecked only the phase register, had no
        guard before the first reset, and is absent from netlist simulation.
@@ -317,28 +321,34 @@ requirements.
      - The table now follows the loop from the write register through
        ``sum_on_write`` and back (run 10 at 8.0 ns: -0.050 ns in lane 0, +0.051 ns
        in lane 1), and names the other path apart.
-     - Update-loop class of ``make path-classes`` on the closing run
+     - Update-loop class of ``make path-classes``: no failing endpoint on run 11's
+       extraction. The class report still files the paths from ``add_match_history``
+       under the update loop, so it gives no slack for the loop alone
    * - G8
      - The measured column did not add up, and the spare time of the budget rested
        on no trial.
      - Moderate
      - The column is taken from one path report and adds up; the closing run's
        class table gives the measured slack.
-     - The closing run's class tables
+     - Run 11's class tables (``runs/run11-classes.txt``): no class fails on the
+       extraction
    * - G9
      - Ports (-0.340 ns), other clock-gate enables (-0.370 ns) and other (-0.469 ns)
        had no planned fix.
      - Moderate
      - Weak cells take 1.3 to 3.1 ns of each of their worst paths, which change 2
        addresses; ``s_axis_tvalid`` still reaches the loader's registers.
-     - The closing run's class tables
+     - Run 11's class tables: none of the three fails at global route after
+       repair but other clock-gate enables (-0.098 ns) and other (-0.005 ns), and
+       none on the extraction
    * - G10
      - Run 10's track table reads later than its registers, against the plan's
        rule of a lead of at least 0.2 ns, and no script holds the lead.
      - Low
      - The plan states what each macro needs (the lists and accumulators no
        later than their registers) and that the flow does not set it.
-     - Macro rows of ``make path-classes`` on the closing run
+     - Macro rows of ``make path-classes`` on run 11: the track table's read keeps
+       0.96 ns
    * - G11
      - A background beat takes two cycles, so a full event loads in about 1,600
        cycles, not 1,350, and loading plus six 1,000-cycle passes and the results
@@ -353,7 +363,8 @@ requirements.
      - Moderate
      - The closing run's views become release 1.2 and ``[[rebuilt]]`` points at
        them.
-     - sign-off ``rebuilt``
+     - sign-off ``rebuilt``: 3 of 3 on release 1.2's record run
+       (``runs/release-1.2.txt``)
    * - G13
      - The plan's synthesis change named no trial, and ``flow/config.mk`` said that
        the target had changed the adders.
@@ -365,16 +376,28 @@ requirements.
      - The plan's starting utilization (53.44%) is stale.
      - Low
      - The closing run's floorplan check gives the figure in the README.
-     - ``make check_floorplan``
+     - ``make check_floorplan``: 53.47% on 407210c in CI
    * - G15
      - "No new tree is built" hid that the tree is rebuilt on the new placement and
        that the clock-gate classes lose 0.60 to 0.85 ns to early gate clocks.
      - Low
      - Reworded; the gate classes are named.
-     - The closing run's class tables
+     - Run 11's class tables
    * - G16
      - The plan gave the earlier releases' period as 8.6957 ns where their SDC says
        8.69565 ns, and the RTL comment gave the first reading phase as the next cycle.
      - Low
      - Both corrected.
      - None needed
+   * - G17
+     - The ECO stage's setup repair strung 82 new buffers into two chains of
+       ``sg13g2_buf_1`` ahead of two update-stage registers on run 11's routed
+       database. The resizer read a gain; the stage's own extraction after routing
+       read -1.014 ns and sign-off -1.283 ns, and the stage went on regardless.
+     - Serious
+     - The ECO stage repairs setup by sizing alone and removes any chain of new
+       buffers, each one found by the timer before removal (d5590e2). The stage
+       still does not stop when its routed slack is worse than its estimate.
+     - Run 11 with d5590e2: 0 chained buffers, sign-off +0.076 ns; the chain check
+       found and removed exactly the 82 buffers on run 11a's database
+       (``runs/grade125-trials.rst``)

@@ -52,17 +52,17 @@ them. Port budgets count from the mean clock arrival at the registers of each po
 so the insertion delays below are already inside the block's budgets. Each clock
 pin drives one ``sg13g2_buf_16`` next to it.
 
-The insertion delays of run 10, release 1.1 (``measure.tcl`` on the routed database, late arrival
+The insertion delays of run 11, release 1.2 (``measure.tcl`` on the routed database, late arrival
 with the SDC's derates) are:
 
 ============ ========== ============================ ============================
 Clock        Registers  Slow corner, min/mean/max    Fast corner, min/mean/max
 ============ ========== ============================ ============================
-``clk``      7,048      2.063 / 2.418 / 2.574 ns     0.923 / 1.075 / 1.147 ns
-``lite_clk`` 111        2.446 / 2.493 / 2.541 ns     1.055 / 1.071 / 1.091 ns
+``clk``      7,049      2.330 / 2.638 / 2.902 ns     1.034 / 1.176 / 1.297 ns
+``lite_clk`` 111        2.595 / 2.640 / 2.687 ns     1.116 / 1.132 / 1.151 ns
 ============ ========== ============================ ============================
 
-The ``lite_clk`` tree reaches its registers 0.075 ns after the mean of ``clk`` at the
+The ``lite_clk`` tree reaches its registers 0.002 ns after the mean of ``clk`` at the
 slow corner; the ECO stage balances the two on the extraction. The block times
 every transfer between the two clocks with these arrivals, so you need only align
 the two clocks' rising edges at the pins.
@@ -105,8 +105,8 @@ per rail is shared between the chip's grid and the block's, because the two drop
 add. The block's figure is computed with the grid fed only where the chip's
 TopMetal2 straps cross the TopMetal1 pins, with one VDD and one VSS strap every
 100 um in y, the first 50 um above the core's bottom edge. If your grid is sparser,
-the block's drop is larger than the figure in the README. On run 10 the drop was
-0.078% (0.94 mV) on the worse rail with a feed every 100 um. On
+the block's drop is larger than the figure in the README. On run 11 the drop was
+0.063% (0.75 mV) on the worse rail with a feed every 100 um. On
 run 7 it was 0.075% (0.89 mV) with a feed every 100 um and 0.082% (0.99 mV) with a
 feed every 200 um, half as dense, so a chip grid of that pitch leaves the block far
 inside its share. The feed points are
@@ -116,9 +116,10 @@ Views
 -----
 
 ``make views`` writes every hand-off view into ``views/penwortham_pid/`` of the
-stage folder. Release 1.1 is the layout of run 10: its abstract and its two timing
-models are committed in ``release/1.1/``, where sign-off's ``rebuilt`` check holds
-each run's own to them. Release 1.0's, from run 8, stay in ``release/1.0/``.
+stage folder. Release 1.2 is the layout of run 11, at 125 MHz: its abstract and its two
+timing models are committed in ``release/1.2/``, where sign-off's ``rebuilt`` check holds
+each run's own to them. Release 1.1's, from run 10, and release 1.0's, from run 8, both
+at 115 MHz, stay in ``release/1.1/`` and ``release/1.0/``.
 The other views rebuild from the release commit with ``make views``.
 
 ================================== =================================================================================================
@@ -138,8 +139,8 @@ File                               Contents
 
 Each timing model is written in a session with its corner alone, and the Liberty
 check (``check_liberty.tcl``) holds 120 figures of 45 ports to flat timing of the
-block within 30 ps at each corner. On run 10 every difference was within
-the 30 ps. The models hold the port budgets as setup,
+block within 30 ps at each corner. On run 11 every difference was within
+24 ps. The models hold the port budgets as setup,
 hold and clock-to-output arcs with the clock pins' input capacitance.
 
 Sender rules

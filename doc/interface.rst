@@ -12,8 +12,8 @@ Ports
 ============================ ===== ========= ======================================================
 Port                         Dir   Clock     Use
 ============================ ===== ========= ======================================================
-``clk``                      in              Core clock, 115 MHz
-``lite_clk``                 in              Register clock, 57.5 MHz, ``clk`` divided by two
+``clk``                      in              Core clock, 125 MHz (release 1.2; 115 MHz in 1.0 and 1.1)
+``lite_clk``                 in              Register clock, ``clk`` divided by two: 62.5 MHz (57.5 MHz)
 ``rst_n``                    in    async     Reset of the ``clk`` domain, active low
 ``lite_rst_n``               in    async     Reset of the ``lite_clk`` domain, active low
 ``s_axis_tdata[63:0]``       in    clk       Event stream data

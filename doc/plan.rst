@@ -525,9 +525,21 @@ Each change comes from the class table of run 10 at 8.0 ns
    worst of them, and the rest are left to the repairs. ``clk_insertion_delay``
    stays open.
 
+#. The ECO stage repairs setup by sizing alone and removes any chain of new
+   buffers that a repair leaves. Reason: on run 11's routed database its
+   buffering strung 82 buffers into two chains that cost 1.1 ns after routing,
+   where sizing alone had reached +0.079 ns (``runs/grade125-trials.rst``).
+
 RTL changes cost no pass cycle in total, so ``lanemix`` and ``longlist`` at the
 399-entry limit keep 999 and 959 cycles. The starting utilization must stay inside
 53 +- 0.5% on the fixed outline; change 1 adds 0.002 points.
+
+Run 11 closed the grade with +0.076 ns of setup slack at sign-off (release 1.2;
+``runs/grade125-trials.rst``). The class that limits it is the update stage's path
+from ``add_match_history`` through its fan-out to 32 bits and the 32-bit add
+(-0.395 ns at global route after repair). Registering the add's base behind the
+bypass select, at the read stage, would take that fan-out out of the path at no
+pass cycle and about no area; it is not part of release 1.2.
 
 Clock tree
 ~~~~~~~~~~

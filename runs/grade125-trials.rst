@@ -71,3 +71,44 @@ The stage now repairs setup by sizing alone (``-skip_buffering``) and removes an
 chain of new buffers that a later repair leaves (``flow/scripts/eco.tcl``,
 d5590e2). On run 11's database the check found the 82 chained buffers and removed
 exactly those.
+
+With d5590e2 the same build folder reran the ECO stage onward (70 minutes). The
+stage sized 53 cells and added no setup buffer (0 chained), read +0.081 ns before
+and +0.298 ns after rerouting on its own extraction, and sign-off read +0.076 ns:
+this is run 11, release 1.2 (``runs/run11-signoff.txt``, ``runs/release-1.2.txt``).
+
+Run 11 against run 10, by class
+-------------------------------
+
+Slow-corner setup at 8.0 ns by ``make path-classes``, worst slack in ns with the count
+of failing endpoints (``runs/run11-classes.txt``; run 10's columns from
+``runs/grade125-step1.rst``); the final columns read sign-off's extraction. Run 10 was repaired for 8.6957 ns, so its columns show
+what the 115 MHz layout leaves at 8.0 ns; run 11's global-route column is after the
+route stage's repair.
+
+=================================== ============= ============= ============= =============
+Class                               Run 10, GRT   Run 11, GRT   Run 10, final Run 11, final
+=================================== ============= ============= ============= =============
+Stream input to clock-gate enables  -0.608 (45)   none          -0.640 (37)   none
+Ports                               -0.591 (119)  none          -0.340 (126)  none
+SRAM address and enable             -0.118 (1)    none          none          none
+Update loop                         -0.675 (64)   -0.395 (33)   -0.372 (47)   none
+Arg-max and track gain              -1.317 (1388) none          -0.571 (292)  none
+Loader to lanes                     -0.608 (21)   none          -0.508 (23)   none
+Log and delta-sum pipeline          -0.731 (544)  -0.070 (9)    -0.427 (114)  none
+Other clock-gate enables            -0.573 (47)   -0.098 (3)    -0.370 (36)   none
+Other                               -0.690 (79)   -0.005 (1)    -0.469 (15)   none
+All                                 -1.317 (2308) -0.395 (46)   -0.640 (690)  +0.076 (0)
+=================================== ============= ============= ============= =============
+
+The stream-input class left the port with ``init_tracks``, as planned. Arg-max and
+track gain, the worst class at global route in runs 9 and 10, has no failing
+endpoint at global route once the repairs hold slew to 0.75 ns. What remains at
+global route is the update stage's bypass select into the add (``add_match_history``
+to ``sram_write_data``), which global route reads 0.47 ns worse than sign-off
+(-0.395 against +0.076 ns, after the ECO stage's sizing), against the plan's 0.30 ns
+offset for the update class.
+
+On sign-off's extraction the macro paths keep 0.85 to 0.97 ns on the reads (lane 1's
+accumulator worst) and 0.93 ns or more on address, data and enable (the track table
+worst).

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full design at 115 MHz. Setup and hold are
+Each row is one run of the flow on the full design, at 115 MHz unless it says 125 MHz. Setup and hold are
 read at the slow corner (hold also at the fast one) with 5% derates and 0.26 ns of
 setup uncertainty. Before the clock tree the clocks are ideal and parasitics are
 estimated from placement, so those figures are estimates. Overflow and DRC counts
@@ -42,6 +42,10 @@ t22                uncommitted  global route     -0.649     -131.7         +0.03
 run 9              a484e8e+     make signoff     +0.133     0              +0.044    0        0     clock slew 168 ps, FAIL
 run 10             932e9b3      make signoff     +0.125     0              +0.043    0        0     61,014 cells, 71.5 mW
 release 1.1        7a85893      --release        +0.125     0              +0.043    0        0     run 10's layout, PASS
+rebuild 1.1        7a85893      GDS, extra DRC   n/a        n/a            n/a       0        0     empty build, views equal 1.1
+run 11a            8bbcc6d      make signoff     -1.283     -2.524         +0.042    0        0     125 MHz, ECO buffer chains, FAIL
+run 11             d5590e2      make signoff     +0.076     0              +0.044    0        0     125 MHz, 63,689 cells, 79.3 mW
+release 1.2        407210c      --record         +0.076     0              +0.044    0        0     run 11's layout, PASS
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -91,3 +95,12 @@ tree moved to 932e9b3, which reran the ECO stage onward (``run10-signoff.txt``,
 ``rebuilt`` and ``record`` before release 1.1's views and figures were committed.
 Release 1.1 is ``make signoff`` and ``signoff run --release`` on a clean working
 tree of 7a85893, which reused run 10's stages (``release-1.1.txt``).
+
+Run 11a and run 11 are recorded in ``grade125-trials.rst``, with step one's table in
+``grade125-step1.rst``. Run 11a is ``make signoff`` on a clean checkout of 8bbcc6d
+with an empty build folder; run 11 is the same build folder with the working tree at
+d5590e2, which reran the ECO stage onward (``run11-signoff.txt``, ``run11-paths.txt``,
+``run11-classes.txt``, ``run11-clock-power.txt``, ``run11-units.png``). Release 1.2 is
+the record run on run 11's layout (``release-1.2.txt``). Rebuild 1.1 is ``make
+extra-drc`` on a clean checkout of 7a85893 with an empty build folder
+(``release-1.1-extra-drc.txt``).

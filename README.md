@@ -1,10 +1,52 @@
 # penwortham-pid
 
-`penwortham_pid` is the particle-identification engine of the RICH sector trigger ASIC. For each accepted event it loads up to 64 tracks, 512 hit pixels and each track's expected photon yields, starts every track as a pion, and flips one track hypothesis per pass to the alternative that raises the event's Poisson log-likelihood most. It is built as one flat IHP SG13G2 hard macro at 115 MHz with five SRAMs and two evaluation lanes.
+`penwortham_pid` is the particle-identification engine of the RICH sector trigger ASIC. For each accepted event it loads up to 64 tracks, 512 hit pixels and each track's expected photon yields, starts every track as a pion, and flips one track hypothesis per pass to the alternative that raises the event's Poisson log-likelihood most. It is built as one flat IHP SG13G2 hard macro with five SRAMs and two evaluation lanes, at 125 MHz (release 1.2) and at 115 MHz (releases 1.0 and 1.1).
 
-![Floorplan of run 10, standard cells coloured by unit](runs/run10-units.png)
+![Floorplan of run 11, standard cells coloured by unit](runs/run11-units.png)
 
-The design is **signed off**. Release 1.1 (run 10, pictured) recovers clock-network power from release 1.0 with the same function, outline, pins and limits. On a clean working tree of 7a85893 with run 10's build folder, `make signoff` and `signoff run signoff/penwortham_pid.toml --release` both gave `SIGNOFF PASS` (31 passed; `frozen`, `levels` and `faults` have nothing to judge), and all 8 steps of `make signoff` passed (`runs/release-1.1.txt`). `runs/sixth-pass.rst` records the pass, and `runs/run10-signoff.txt` the run's own lines.
+The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 8 own steps; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures; `runs/release-1.2.txt`). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
+
+## Release 1.2
+
+Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 407210c with `make signoff`. Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
+
+| Figure | Target of 1.2 | Release 1.1 (run 10, 115 MHz) | Release 1.2 (run 11, 125 MHz) |
+|---|---|---|---|
+| `clk` period, func | 8.0 ns | 8.6957 ns | 8.0 ns |
+| Setup slack, slow, func, 5% OCV, 0.26 ns uncertainty | at least 0 | +0.125 ns | +0.076 ns |
+| Hold slack, every mode and corner | at least 0 | +0.043 ns | +0.044 ns |
+| Port skew (port budgets in the same ns) | at most 0.5 ns | 0.285 ns | 0.304 ns |
+| Longest pass, full event / event | at most 1,000 / 7,590 cycles | 584 / 5,129 | 584 / 5,129 |
+| Pass at the 399-entry limit (`lanemix`, `longlist`) | at most 1,000 cycles | 999 / 959 | 999 / 959, `LIMITS` unchanged |
+| Starting utilization on the fixed outline | 53 +- 0.5% | 53.37% | 53.47% (CI on 407210c) |
+| Block power, typical, workload | at most 80.0 mW | 71.5 mW | 79.3 mW |
+| Clock network power, typical, workload | at most 20.0 mW | 17.8 mW | 19.8 mW |
+| Hold delay cells | at most 500 | 270 | 310 |
+| `clk` insertion delay, slow, latest register | at most 2.2 ns | 2.57 ns | 2.90 ns (missed) |
+| Idle power / average at 10 kHz | measured | 16.15 / 40.84 mW | 18.09 / 43.19 mW |
+| `lite_clk` mean against `clk` mean, slow | | +0.075 ns | +0.002 ns |
+| Clock slew, typical | at most 150 ps | 124 ps | 122 ps |
+| Cells after routing | | 61,014 | 63,689 |
+| `buf_16` delay buffers in the tree's balance chains | | 44 | 62 |
+
+The average at 10 kHz counts 5,129 active cycles of the 12,500 in 100 us at the workload's power and the rest at the idle power. Idle power is `make idle-power` (the window is given in cycles, so it moves with the period), 8.41 mW of it in the clock network.
+
+What changed against release 1.1, each from the class table of run 10 timed at 8.0 ns (`runs/grade125-step1.rst`; the plan is `doc/plan.rst`, Speed grades):
+
+- Constraints: `clk` 8.0 ns and `lite_clk` 16.0 ns; every port budget keeps its nanoseconds, counted from the mean arrival.
+- RTL: the sequencer initialises the 64 tracks from a register copy of the header's accept (`init_tracks`, one cycle after the header), so the stream input no longer drives the track gates' enables. That class was run 10's worst at 8.0 ns (-0.640 ns, 37 endpoints); run 11 has no failing endpoint in it at global route or at sign-off. It costs one flip-flop and no pass cycle, and an assertion checks that no phase touches a track in that cycle.
+- Flow: the repairs at placement, the tree and global route hold every net to 0.75 ns of slew (`FLOW_MAX_SLEW`); a slice register that repair sizes past its column is sized back to fit (`flow/scripts/slice_sizes.tcl`); antennas are repaired in two rounds at global route; and the ECO stage repairs setup by sizing alone and removes any chain of new buffers. On run 11 the ECO stage first strung 82 new buffers into two chains and sign-off read -1.283 ns; sizing alone gave +0.076 ns.
+- `make path-classes` sorts the failing endpoints of any database into the plan's path classes.
+- Synthesis is given the period as ABC's target; ABC's area script ignores it (trials tA to tC), so the netlist is unchanged by it.
+
+Still open in release 1.2:
+
+- `clk` insertion delay: 2.90 ns at the slow corner to the latest register (`u_loader.g_end[14].list_end[5]`), against 2.57 ns in run 10 and the 2.2 ns target (`signoff/pending`, `clk_insertion_delay`). No fourth tree was built: on the worst paths of step 1 a tree that met 2.2 ns would save about 0.03 ns of derates. Why run 11's tree came out 0.33 ns deeper than run 10's was not analysed.
+- The worst paths now start at lane 1's `add_match_history` (the update stage's bypass select) and run through its fan-out to 32 bits and the 32-bit add (+0.076 ns at sign-off, -0.395 ns at global route after repair, `runs/run11-classes.txt`). Registering the add's base behind the select would take the fan-out out of that path; the change was written and passed the bench, coverage and the mutant check (with one new surviving mutant, in the update stage's `busy`), but it is not in release 1.2 and has had no review or layout run.
+- Lane 1's walk, stream and flip control registers still stand south of the corridor (Open, below); no fix was made for them.
+- The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and it had not finished when this was written.
+- The kit's extra DRC rules on the 1.2 GDS (`make extra-drc`) were running when this was written.
+- `signoff run signoff/penwortham_pid.toml --release` had not been run when this was written.
 
 ## Release 1.1
 
@@ -56,25 +98,25 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock, setup with 5% OCV | slack >= 0 at 115 MHz (`clk` 8.6957 ns, `lite_clk` 17.3913 ns), every mode and corner | slow +0.125 ns, typical +1.88 ns, fast +2.69 ns | run 10, 932e9b3 |
-| Hold | slack >= 0 | func: slow +0.099 ns, typical +0.081 ns, fast +0.043 ns; shift: slow +0.192 ns, typical +0.104 ns, fast +0.043 ns | run 10, 932e9b3 |
-| Clock skew at port registers | at most 0.5 ns | 0.285 ns at most, every clock and corner | run 10, 932e9b3 |
-| Clock skew and insertion delay | reported | `clk` 2.06 to 2.57 ns at slow (mean 2.42 ns, skew 0.51 ns), 0.92 to 1.15 ns at fast; `lite_clk` 2.45 to 2.54 ns at slow (mean 2.49 ns), 1.06 to 1.09 ns at fast | `measure.tcl`, run 10, 932e9b3 |
-| Clock slew | at most 150 ps at typical | 124 ps | run 10, 932e9b3 |
-| Slew, load and fanout | within the Liberty limits | no pin over | run 10, 932e9b3 |
-| Routing, antennas | clean | 0 router violations, 0 antenna violations | run 10, 932e9b3 |
-| DRC (kit's decks), LVS | clean | main decks clean; LVS clean, with the SRAMs as black boxes; extra rules on the 1.1 GDS started at the release (`make extra-drc`) and not finished when this landed | run 10, 932e9b3 |
-| Netlist against RTL and synthesis | equal | `rtl` 6 of 6 items, `equiv` 6 of 6, gate-level simulation 24 of 24 | run 10, 932e9b3 |
-| Static IR drop | within 3% per rail | 0.078% (0.94 mV) on the worse rail, with a feed every 100 um where the chip's TopMetal2 straps cross | run 10, 932e9b3 |
-| Power | reported | 71.5 mW on the workload at the typical corner (clock 17.8 mW, registers 28.1 mW, SRAMs 15.3 mW); 16.15 mW between events, 40.84 mW on average at 10 kHz | run 10, 932e9b3 |
-| Longest pass, full event | at most 1,000 cycles | 584 cycles | bench `test=workload`, run 10, 932e9b3 |
-| Longest pass of any event without errors | at most 1,000 cycles | 999 cycles (lane mix at the 399-entry limit) | bench `test=lanemix`, run 10, 932e9b3 |
-| Event (loading, six passes, results) | at most 7,590 cycles (66 us) | 5,129 cycles | bench `test=workload`, run 10, 932e9b3 |
-| Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, run 10, 932e9b3 |
-| Size | about 32,000 cells (estimate), at most 64,000 | 43,519 logic cells without buffers and ties, 7,159 flip-flops, LANES = 2; 61,014 cells after routing | sign-off `size`, run 10, 932e9b3 |
-| Utilization and outline | 53% at the start, width over height 1.5 | 53.47% at the start, in the outline frozen at 53.04%; 44.5% of the core outside the SRAMs after routing | floorplan check, CI on 0ceb634 (ca56545's netlist); `measure.tcl`, run 10, 932e9b3 |
-| Coverage | 90% of lines and branches | 99.80% lines, 99.61% branches | sign-off `coverage`, run 10, 932e9b3 |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors in `tb/mutants.rst` | sign-off `mutants`, run 10, 932e9b3 |
+| Clock, setup with 5% OCV | slack >= 0 at 125 MHz (`clk` 8.0 ns, `lite_clk` 16.0 ns; releases 1.0 and 1.1 at 115 MHz), every mode and corner | slow +0.076 ns, typical +1.457 ns, fast +2.159 ns | run 11, d5590e2 (release 1.2, 407210c) |
+| Hold | slack >= 0 | func: slow +0.106 ns, typical +0.072 ns, fast +0.044 ns; shift: slow +0.198 ns, typical +0.108 ns, fast +0.050 ns | run 11, d5590e2 (release 1.2, 407210c) |
+| Clock skew at port registers | at most 0.5 ns | 0.304 ns at most, every clock and corner | run 11, d5590e2 (release 1.2, 407210c) |
+| Clock skew and insertion delay | reported | `clk` 2.33 to 2.90 ns at slow (mean 2.64 ns, skew 0.57 ns), 1.03 to 1.30 ns at fast; `lite_clk` 2.60 to 2.69 ns at slow (mean 2.64 ns), 1.12 to 1.15 ns at fast | `measure.tcl`, run 11, d5590e2 (release 1.2, 407210c) |
+| Clock slew | at most 150 ps at typical | 122 ps | run 11, d5590e2 (release 1.2, 407210c) |
+| Slew, load and fanout | within the Liberty limits | no pin over | run 11, d5590e2 (release 1.2, 407210c) |
+| Routing, antennas | clean | 0 router violations, 0 antenna violations | run 11, d5590e2 (release 1.2, 407210c) |
+| DRC (kit's decks), LVS | clean | main decks clean; LVS clean, with the SRAMs as black boxes; extra rules on the 1.2 GDS running when this was written (on the 1.1 GDS: 0 errors, `runs/release-1.1-extra-drc.txt`) | run 11, d5590e2 (release 1.2, 407210c) |
+| Netlist against RTL and synthesis | equal | `rtl` 6 of 6 items, `equiv` 6 of 6, gate-level simulation 24 of 24 | run 11, d5590e2 (release 1.2, 407210c) |
+| Static IR drop | within 3% per rail | 0.063% (0.75 mV) on the worse rail, with a feed every 100 um where the chip's TopMetal2 straps cross | run 11, d5590e2 (release 1.2, 407210c) |
+| Power | reported | 79.3 mW on the workload at the typical corner at 125 MHz (clock 19.8 mW, registers 29.6 mW, SRAMs 16.6 mW); 18.09 mW between events, 43.19 mW on average at 10 kHz | run 11, d5590e2 (release 1.2, 407210c) |
+| Longest pass, full event | at most 1,000 cycles | 584 cycles | bench `test=workload`, run 11, d5590e2 (release 1.2, 407210c) |
+| Longest pass of any event without errors | at most 1,000 cycles | 999 cycles (lane mix at the 399-entry limit) | bench `test=lanemix`, run 11, d5590e2 (release 1.2, 407210c) |
+| Event (loading, six passes, results) | at most 7,590 cycles (66 us at 115 MHz, 60.7 us at 125 MHz) | 5,129 cycles | bench `test=workload`, run 11, d5590e2 (release 1.2, 407210c) |
+| Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, run 11, d5590e2 (release 1.2, 407210c) |
+| Size | about 32,000 cells (estimate), at most 64,000 | 43,616 logic cells without buffers and ties, 7,160 flip-flops, LANES = 2; 63,689 cells after routing | sign-off `size`, run 11, d5590e2 (release 1.2, 407210c) |
+| Utilization and outline | 53% at the start, width over height 1.5 | 53.47% at the start, in the outline frozen at 53.04%; 45.85% of the core outside the SRAMs after routing | floorplan check, CI on 407210c; `measure.tcl`, run 11, d5590e2 (release 1.2, 407210c) |
+| Coverage | 90% of lines and branches | 99.81% lines, 99.61% branches | sign-off `coverage`, run 11, d5590e2 (release 1.2, 407210c) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors in `tb/mutants.rst` | sign-off `mutants`, run 11, d5590e2 (release 1.2, 407210c) |
 
 Figures from the bench come from the RTL with the kit's SRAM models. `runs/signoff.csv` holds the figures that the `record` check holds later runs to. Earlier layouts and their figures are in `runs/`.
 
@@ -82,10 +124,10 @@ Figures from the bench come from the RTL with the kit's SRAM models. `runs/signo
 
 Nothing that sign-off judges is open. These are open beyond it:
 
-- The `clk` insertion delay is 2.57 ns at the slow corner against the release 1.1 target of 2.2 ns (`signoff/pending`, `clk_insertion_delay`). The tree builder's H-tree puts a buffer at every branch across the die, and its latency balancing then delays every branch to the deepest. A tree built level by level with a fanout of up to 8 would need about five levels where this one has ten or more.
-- The hit inputs on Metal3 cannot cross the upright track table and route round its ends, up to 423 um (101 nets over 200 um at global route). Moving every west hit pin to Metal5 would avoid it (design review, F3).
-- Repair at global route stops near -0.6 ns on the sequencer's track-gain registers behind a weak `a21oi_1` (-0.621 ns on run 9 and 10, -0.42 ns on run 8); the extraction after detailed routing (+0.314 ns) and the ECO stage close it.
-- 131 of lane 1's registers, its walk, stream and flip control, stand south of the corridor beside the loader, about 700 um from lane 1's list. The loader feeds them some 350 bits, and the placer keeps them there because moving them north would make more wires cross. 116 nets cross the corridor (80.7 mm routed, 52 of them, 29.6 mm, due to this placement), an estimated 0.2 mW; the worst setup path runs through them but stays south.
+- The `clk` insertion delay is 2.90 ns at the slow corner in run 11 (release 1.2) and was 2.57 ns in run 10, against the target of 2.2 ns (`signoff/pending`, `clk_insertion_delay`). The tree builder's H-tree puts a buffer at every branch across the die, and its latency balancing then delays every branch to the deepest. A tree built level by level with a fanout of up to 8 would need about five levels where this one has ten or more.
+- The hit inputs on Metal3 cannot cross the upright track table and route round its ends, up to 417 um in run 11 (101 nets over 200 um at global route). Moving every west hit pin to Metal5 would avoid it (design review, F3).
+- Repair at global route stops at -0.395 ns in run 11, on lane 1's update stage: the bypass select `add_match_history` fans out to 32 bits ahead of the 32-bit add. The extraction after detailed routing and the ECO stage's sizing close it to +0.076 ns at sign-off. In runs 9 and 10 (at 115 MHz) it stopped near -0.62 ns on the sequencer's track-gain registers behind a weak `a21oi_1`; with the repairs' 0.75 ns slew limit that class has no failing endpoint at global route in run 11.
+- 131 of lane 1's registers, its walk, stream and flip control, stand south of the corridor beside the loader, about 700 um from lane 1's list. The loader feeds them some 350 bits, and the placer keeps them there because moving them north would make more wires cross. In run 10, 116 nets crossed the corridor (80.7 mm routed, 52 of them, 29.6 mm, due to this placement), an estimated 0.2 mW. Release 1.2 leaves this placement as it is, and whether run 11's failing paths at global route pass through these registers was not checked.
 - The kit's extra DRC rules are off in `signoff/penwortham_pid.toml`, as at a release, and every sign-off run leaves them out; `make extra-drc` runs them.
 - The idle power is measured in the `lanemix` run's idle stretch, where the bench still drives the hit bus and the stream's data with `s_axis_tvalid` low, so it includes the hit pipe's activity.
 
@@ -125,4 +167,4 @@ The test command is
 
 It runs the model's self-test, checks that the committed vectors are the generator's, runs `signoff run signoff/penwortham_pid.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through placement (`make place`), the floorplan and scan check, the scan shift simulation, and `signoff run --early` on the placed database.
 
-`make signoff` builds everything to GDS (`make synth floorplan scan pdn place cts route eco final views`), runs the sign-off command on it with `NUM_CORES` jobs, and then the project's own checks: the scan shift simulation and the four-state check on the final netlist, `measure.tcl` (insertion delay, skew and utilization) at the slow and fast corners, the slice check, and the Liberty check of each hand-off model against flat timing. `make views` writes every hand-off view into `views/penwortham_pid/` of the stage folder (`doc/integration.rst`, Views), and `make unit-picture` the floorplan picture coloured by unit. `make signoff-checks` runs only the own checks on an existing final database, and `make bad-inputs` shows each of them failing on a broken copy. `make eco SIGNOFF_PARASITICS=DIR` repairs the routed database with the extraction of a sign-off run whose parasitics folder is `DIR` (without it, the route stage's own, scaled to each corner as sign-off scales it). `make power-sources` writes the supply feed points, and `make routed-picture` the layout picture. `make extra-drc` runs the kit's extra DRC rules on the final layout (about 2.8 hours), and `make release-views` copies the abstract and the two timing models into `release/$(RELEASE)` (default 1.2). `make idle-power` runs sign-off's power check on the idle window of the `lanemix` run, and `make clock-report` breaks the clock network's power down by part from a sign-off power run (`runs/clock-power.rst`). `LANES` (default 2), `NUM_CORES` (default 8) and `STAGE_DIR` (default `build/lanes2`) are make variables. Build output goes to `build/`.
+`make signoff` builds everything to GDS (`make synth floorplan scan pdn place cts route eco final views`), runs the sign-off command on it with `NUM_CORES` jobs, and then the project's own checks: the scan shift simulation and the four-state check on the final netlist, `measure.tcl` (insertion delay, skew and utilization) at the slow and fast corners, the slice check, and the Liberty check of each hand-off model against flat timing. `make views` writes every hand-off view into `views/penwortham_pid/` of the stage folder (`doc/integration.rst`, Views), and `make unit-picture` the floorplan picture coloured by unit. `make signoff-checks` runs only the own checks on an existing final database, and `make bad-inputs` shows each of them failing on a broken copy. `make eco SIGNOFF_PARASITICS=DIR` repairs the routed database with the extraction of a sign-off run whose parasitics folder is `DIR` (without it, the route stage's own, scaled to each corner as sign-off scales it). `make power-sources` writes the supply feed points, and `make routed-picture` the layout picture. `make extra-drc` runs the kit's extra DRC rules on the final layout (about 2.8 hours), and `make release-views` copies the abstract and the two timing models into `release/$(RELEASE)` (default 1.2). `make idle-power` runs sign-off's power check on the idle window of the `lanemix` run, and `make clock-report` breaks the clock network's power down by part from a sign-off power run (`runs/clock-power.rst`). `make path-classes` sorts the failing setup endpoints of a database into the path classes of the 125 MHz plan, with the parts of each class's worst path (`CLASS_DB`, and `CLASS_PARASITICS` as `placement`, `global_route` or a SPEF file). `LANES` (default 2), `NUM_CORES` (default 8) and `STAGE_DIR` (default `build/lanes2`) are make variables. Build output goes to `build/`.
