@@ -46,6 +46,7 @@ rebuild 1.1        7a85893      GDS, extra DRC   n/a        n/a            n/a  
 run 11a            8bbcc6d      make signoff     -1.283     -2.524         +0.042    0        0     125 MHz, ECO buffer chains, FAIL
 run 11             d5590e2      make signoff     +0.076     0              +0.044    0        0     125 MHz, 63,689 cells, 79.3 mW
 release 1.2        407210c      --record         +0.076     0              +0.044    0        0     run 11's layout, PASS
+release 1.2        9c65015      --release        +0.076     0              +0.044    0        0     run 11's layout, PASS
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -101,6 +102,6 @@ Run 11a and run 11 are recorded in ``grade125-trials.rst``, with step one's tabl
 with an empty build folder; run 11 is the same build folder with the working tree at
 d5590e2, which reran the ECO stage onward (``run11-signoff.txt``, ``run11-paths.txt``,
 ``run11-classes.txt``, ``run11-clock-power.txt``, ``run11-units.png``). Release 1.2 is
-the record run on run 11's layout (``release-1.2.txt``). Rebuild 1.1 is ``make
+the record run and the release run on run 11's layout (``release-1.2.txt``). Rebuild 1.1 is ``make
 extra-drc`` on a clean checkout of 7a85893 with an empty build folder
 (``release-1.1-extra-drc.txt``).

@@ -4,7 +4,7 @@
 
 ![Floorplan of run 11, standard cells coloured by unit](runs/run11-units.png)
 
-The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 8 own steps; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures; `runs/release-1.2.txt`). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
+The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 8 own steps; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures), and then `signoff run signoff/penwortham_pid.toml --release` gave **`SIGNOFF PASS`** (31 passed; `runs/release-1.2.txt`). Both ran on run 11's build folder, not on an empty build of the release commit (Release 1.2, still open). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
 
 ## Release 1.2
 
@@ -46,7 +46,6 @@ Still open in release 1.2:
 - Lane 1's walk, stream and flip control registers still stand south of the corridor (Open, below); no fix was made for them.
 - The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and it had not finished when this was written.
 - The kit's extra DRC rules on the 1.2 GDS (`make extra-drc`) were running when this was written.
-- `signoff run signoff/penwortham_pid.toml --release` had not been run when this was written.
 
 ## Release 1.1
 
