@@ -4,11 +4,11 @@
 
 ![Floorplan of run 11, standard cells coloured by unit](runs/run11-units.png)
 
-The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 8 own steps; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures), and then `signoff run signoff/penwortham_pid.toml --release` gave **`SIGNOFF PASS`** (31 passed; `runs/release-1.2.txt`). Both ran on run 11's build folder, not on an empty build of the release commit (Release 1.2, still open). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
+The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 7 own checks passed; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures), and then `signoff run signoff/penwortham_pid.toml --release` gave **`SIGNOFF PASS`** (31 passed; `runs/release-1.2.txt`). Both ran on run 11's build folder, not on an empty build of the release commit (Release 1.2, still open). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
 
 ## Release 1.2
 
-Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 407210c with `make signoff`. Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
+Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 9c65015 with `make signoff` (407210c added the views, 9c65015 the figures of `runs/signoff.csv`). Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
 
 | Figure | Target of 1.2 | Release 1.1 (run 10, 115 MHz) | Release 1.2 (run 11, 125 MHz) |
 |---|---|---|---|
