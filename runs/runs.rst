@@ -102,6 +102,7 @@ Run 11a and run 11 are recorded in ``grade125-trials.rst``, with step one's tabl
 with an empty build folder; run 11 is the same build folder with the working tree at
 d5590e2, which reran the ECO stage onward (``run11-signoff.txt``, ``run11-paths.txt``,
 ``run11-classes.txt``, ``run11-clock-power.txt``, ``run11-units.png``). Release 1.2 is
-the record run and the release run on run 11's layout (``release-1.2.txt``). Rebuild 1.1 is ``make
+the record run and the release run on run 11's layout (``release-1.2.txt``), and the
+kit's extra DRC rules on its GDS found 0 errors (``release-1.2-extra-drc.txt``). Rebuild 1.1 is ``make
 extra-drc`` on a clean checkout of 7a85893 with an empty build folder
 (``release-1.1-extra-drc.txt``).

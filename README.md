@@ -8,7 +8,7 @@ The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes t
 
 ## Release 1.2
 
-Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 9c65015 with `make signoff` (407210c added the views, 9c65015 the figures of `runs/signoff.csv`). Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
+Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 9c65015 with `make signoff` (407210c added the views, 9c65015 the figures of `runs/signoff.csv`). Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. The kit's extra DRC rules found 0 errors on its GDS in all six tiles (`runs/release-1.2-extra-drc.txt`). Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
 
 | Figure | Target of 1.2 | Release 1.1 (run 10, 115 MHz) | Release 1.2 (run 11, 125 MHz) |
 |---|---|---|---|
@@ -44,8 +44,7 @@ Still open in release 1.2:
 - `clk` insertion delay: 2.90 ns at the slow corner to the latest register (`u_loader.g_end[14].list_end[5]`), against 2.57 ns in run 10 and the 2.2 ns target (`signoff/pending`, `clk_insertion_delay`). No fourth tree was built: on the worst paths of step 1 a tree that met 2.2 ns would save about 0.03 ns of derates. Why run 11's tree came out 0.33 ns deeper than run 10's was not analysed.
 - The worst paths now start at lane 1's `add_match_history` (the update stage's bypass select) and run through its fan-out to 32 bits and the 32-bit add (+0.076 ns at sign-off, -0.395 ns at global route after repair, `runs/run11-classes.txt`). Registering the add's base behind the select would take the fan-out out of that path; the change was written and passed the bench, coverage and the mutant check (with one new surviving mutant, in the update stage's `busy`), but it is not in release 1.2 and has had no review or layout run.
 - Lane 1's walk, stream and flip control registers still stand south of the corridor (Open, below); no fix was made for them.
-- The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and it had not finished when this was written.
-- The kit's extra DRC rules on the 1.2 GDS (`make extra-drc`) were running when this was written.
+- The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and this stop ended it in the ECO stage, before sign-off.
 
 ## Release 1.1
 
@@ -104,7 +103,7 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 | Clock slew | at most 150 ps at typical | 122 ps | run 11, d5590e2 (release 1.2, 407210c) |
 | Slew, load and fanout | within the Liberty limits | no pin over | run 11, d5590e2 (release 1.2, 407210c) |
 | Routing, antennas | clean | 0 router violations, 0 antenna violations | run 11, d5590e2 (release 1.2, 407210c) |
-| DRC (kit's decks), LVS | clean | main decks clean; LVS clean, with the SRAMs as black boxes; extra rules on the 1.2 GDS running when this was written (on the 1.1 GDS: 0 errors, `runs/release-1.1-extra-drc.txt`) | run 11, d5590e2 (release 1.2, 407210c) |
+| DRC (kit's decks), LVS | clean | main decks clean; LVS clean, with the SRAMs as black boxes; extra rules 0 errors in all six tiles on the 1.2 GDS (`runs/release-1.2-extra-drc.txt`) and on the 1.1 GDS (`runs/release-1.1-extra-drc.txt`) | run 11, d5590e2 (release 1.2, 407210c) |
 | Netlist against RTL and synthesis | equal | `rtl` 6 of 6 items, `equiv` 6 of 6, gate-level simulation 24 of 24 | run 11, d5590e2 (release 1.2, 407210c) |
 | Static IR drop | within 3% per rail | 0.063% (0.75 mV) on the worse rail, with a feed every 100 um where the chip's TopMetal2 straps cross | run 11, d5590e2 (release 1.2, 407210c) |
 | Power | reported | 79.3 mW on the workload at the typical corner at 125 MHz (clock 19.8 mW, registers 29.6 mW, SRAMs 16.6 mW); 18.09 mW between events, 43.19 mW on average at 10 kHz | run 11, d5590e2 (release 1.2, 407210c) |
