@@ -44,7 +44,7 @@ Still open in release 1.2:
 - `clk` insertion delay: 2.90 ns at the slow corner to the latest register (`u_loader.g_end[14].list_end[5]`), against 2.57 ns in run 10 and the 2.2 ns target (`signoff/pending`, `clk_insertion_delay`). No fourth tree was built: on the worst paths of step 1 a tree that met 2.2 ns would save about 0.03 ns of derates. Why run 11's tree came out 0.33 ns deeper than run 10's was not analysed.
 - The worst paths now start at lane 1's `add_match_history` (the update stage's bypass select) and run through its fan-out to 32 bits and the 32-bit add (+0.076 ns at sign-off, -0.395 ns at global route after repair, `runs/run11-classes.txt`). Registering the add's base behind the select would take the fan-out out of that path; the change was written and passed the bench, coverage and the mutant check (with one new surviving mutant, in the update stage's `busy`), but it is not in release 1.2 and has had no review or layout run.
 - Lane 1's walk, stream and flip control registers still stand south of the corridor (Open, below); no fix was made for them.
-- The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and this stop ended it in the ECO stage, before sign-off.
+- The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and it was ended in the ECO stage, before sign-off, when this was committed.
 
 ## Release 1.1
 
