@@ -467,6 +467,45 @@ def case_corners():
                    and update_end == len(lane_lists(update_event)[0])
                    and update_end & 128 and update_end & ~128 <= update_begin))
 
+    # Leave the end of lane-1 track 47's list at 283: track 1 holds entries 0 to 146 and track 47
+    # entries 147 to 282, the last list of the lane
+    tracks = [empty_track((300,) * 5) for _ in range(64)]
+    tracks[1] = make_track(rng, [position % 64 for position in range(147)], "pion")
+    tracks[47] = make_track(rng, [position % 64 for position in range(147, 283)], "pion")
+    tracks[1].totals = [300] * 5
+    tracks[47].totals = [300] * 5
+    stale_event = Event(tracks, [background] * 64, 0, 1)
+    events.append(stale_event)
+    stale_end = len(lane_lists(stale_event)[1])
+    checks.append(("end of track 47", lambda r: not r.errors and list_start(stale_event, 47) == 147 and stale_end == 283))
+
+    # Send track 47 next with start 257, its mask bit 0 and an electron total of 0, so that pass 1
+    # flips it to electron on an empty list. Track 1 owns all 333 entries of lane 1, each with an
+    # electron yield below half of its four other, equal yields, and track 0 puts one kaon-like entry
+    # on each hit, which pass 2 flips. The flip of track 47 must leave every accumulator as it is.
+    tracks = [empty_track() for _ in range(64)]
+    tracks[0] = Track([1000] * 5, [(hit, [100, 100, 100, rng.randint(900, 1500), 100]) for hit in range(64)])
+    entries = []
+    for position in range(333):
+        level = rng.randint(200, 600)
+        entries.append((position % 64, [rng.randint(0, level // 2 - 1)] + [level] * 4))
+    tracks[1] = Track([300] * 5, entries)
+    tracks[47] = Track([0, 2047, 2047, 2047, 2047], (), mask=False, start=257)
+    unaccepted_event = Event(tracks, [background] * 64, model.SUM_MIN, 2)
+    events.append(unaccepted_event)
+
+    # Run both again with the flip of an unaccepted track 47 updating from its start to its old end,
+    # which must change track 0's gain in pass 2
+    replaying = model.Engine(unaccepted_updates={47})
+    replaying.run(stale_event.beats(), stale_event.threshold, stale_event.pass_limit)
+    replayed = replaying.run(unaccepted_event.beats(), unaccepted_event.threshold, unaccepted_event.pass_limit)
+    checks.append(("flip of an unaccepted track", lambda r: [flip[:3] for flip in r.flips] == [(47, PION, ELECTRON), (0, PION, KAON)]
+                   and r.flips[0][3] == 2047 << 10 and not r.errors
+                   and list_start(unaccepted_event, 47) == 257 < stale_end < len(lane_lists(unaccepted_event)[1])
+                   and replayed.coverage["unaccepted_update"] == 1
+                   and [flip[:3] for flip in replayed.flips] == [(47, PION, ELECTRON), (0, PION, KAON)]
+                   and replayed.words[0] != r.words[0]))
+
     def check(results):
         problems = []
         for (name, test), result in zip(checks, results):
@@ -728,10 +767,14 @@ CASES = [
      "by a difference with bit 5 set, so 1/64 photon less on any of its muon alternatives would flip the "
      "kaon instead. The next event flips lane-1 track 1 to proton on 8 hits whose backgrounds are chosen so that "
      "each proton log input would round up by one LSB if bit 1 of its interpolation step were set, so a "
-     "stuck step bit in that log unit changes the reported gain by 8. The last event flips lane-0 track 32 "
+     "stuck step bit in that log unit changes the reported gain by 8. The next event flips lane-0 track 32 "
      "to kaon at pass limit 2 from a list that runs from entry 150 to 158, so bit 7 of its list end is set "
      "and the end without that bit lies below the start. Lane-1 track 33 shares six of its hits and flips "
-     "in pass 2 only if the update of track 32 is skipped."),
+     "in pass 2 only if the update of track 32 is skipped. The last two events give lane-1 track 47 the "
+     "lane's last list, entries 147 to 282, and then send its table beat with start 257, mask bit 0 and an "
+     "electron total of 0, so that pass 1 flips it to electron while it has no accepted list. Its update "
+     "must change nothing: entries 257 to 282 now belong to track 1, and replaying them would change the "
+     "kaon gain of track 0, which pass 2 flips."),
     ("malformed", case_malformed,
      "Malformed events, each followed by a good one: tlast on header 0, in the track table, in the "
      "backgrounds, in the lane-0 list and in the lane-1 list; three beats past the stated length; counts "

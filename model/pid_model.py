@@ -125,7 +125,7 @@ class EventResult:
 
 class Engine:
 
-    def __init__(self, lanes=LANES, forced_steps=None, skipped_updates=()):
+    def __init__(self, lanes=LANES, forced_steps=None, skipped_updates=(), unaccepted_updates=()):
         self.lanes = lanes
         # Bits ORed into the interpolation step of one lane's alternative log unit, keyed by (lane, slot).
         # They stand for a stuck step register, so that a case can be shown to reach it.
@@ -133,6 +133,11 @@ class Engine:
         # Tracks whose flips leave the accumulators as they are. They stand for a fault in the flip's
         # look-up of its list, so that a case can be shown to depend on the update.
         self.skipped_updates = set(skipped_updates)
+        # Tracks whose flip, when the event did not accept their list, updates from the table's start to
+        # the list end that the last event to accept them left. They stand for a flip look-up that ignores
+        # the accepted bit, so that a case can be shown to depend on that bit.
+        self.unaccepted_updates = set(unaccepted_updates)
+        self.list_ends = {}
         self.accumulator = [0] * MAX_HITS
         self.lists = [[0] * MAX_LIST for _ in range(lanes)]
         self.table = [0] * MAX_TRACKS
@@ -230,6 +235,7 @@ class Engine:
                 if end - begin > LIST_LIMIT:
                     errors |= RING
                 ranges[track] = (lane, begin, min(end, received[lane]))
+                self.list_ends[track] = end
 
         # Load pion yields in stream order
         for lane in range(self.lanes):
@@ -278,6 +284,11 @@ class Engine:
                     break
                 if track in ranges and track not in self.skipped_updates:
                     self.apply(ranges[track], old, code)
+                elif track not in ranges and track in self.unaccepted_updates and track in self.list_ends:
+                    lane = track % self.lanes
+                    stale = (lane, bits(self.table[track], 0, 9), min(self.list_ends[track], header.counts[lane]))
+                    self.coverage["unaccepted_update"] += 1
+                    self.apply(stale, old, code)
 
         # Form the result words
         format_error = 1 if errors & FORMAT_ERRORS else 0

@@ -240,6 +240,18 @@ class SelectionTest(unittest.TestCase):
         run(stream([first, second], [ONE]), 1, 2, engine)
         self.assertEqual(engine.accumulator[0], ONE + (200 << 13) + (800 << 13))
 
+    def test_flip_without_accepted_list_changes_nothing(self):
+        # Track 1 owns hit 0 in the first event; in the second its start is 0 and its mask bit 0, and
+        # track 3 owns that entry, whose electron yield lies 100 above its pion yield
+        owner = ([60, 60, 10, 60, 60], [(0, [0, 0, 100, 0, 0])])
+        unmasked = ([0, 60, 60, 60, 60], [], False, 0)
+        for replay, expected in (((), ONE + (100 << 13)), ({1}, ONE + (200 << 13))):
+            engine = model.Engine(unaccepted_updates=replay)
+            run(stream([pion_track(4), owner], [ONE] * 8), 1, 1, engine)
+            result = run(stream([pion_track(4), unmasked, ([60] * 5, []), ([60] * 5, [(0, [200, 0, 100, 0, 0])])], [ONE] * 8), -(1 << 23), 2, engine)
+            self.assertEqual([flip[:3] for flip in result.flips][0], (1, PION, ELECTRON))
+            self.assertEqual(engine.accumulator[0], expected)
+
 
 class StreamTest(unittest.TestCase):
 
