@@ -264,14 +264,16 @@ requirements, and row G17 from the sign-off of run 11.
        the run record.
      - ``measure-slow`` and ``measure-fast`` against the tree stage's log
    * - G1
-     - The lane-mix event at the 399-entry limit takes 999 cycles a pass, one under
-       the 1,000-cycle bound, so a register added to the pass's loop (stream, sums,
-       arg-max, decision, update) breaks it.
+     - The longest two-lane pass at the 399-entry limit, with lane 0 holding lists of
+       108 and 399 entries and five of one entry, takes 1,000 cycles, the bound
+       itself, so a register added to the pass's loop (stream, sums, arg-max,
+       decision, update) breaks it.
      - Serious
      - No 125 MHz change touches the pass's loop. ``init_tracks`` acts in the first
        cycle of loading only.
      - ``lanemix`` (999 cycles) and ``longlist`` (959 cycles at 399 entries),
-       sign-off ``bench`` on run 11, the closing run
+       sign-off ``bench`` on run 11, the closing run; the 108-and-399 mix, 1,000
+       cycles (``runs/pass-bound.rst``)
    * - G2
      - The outline is fixed and the floorplan check holds the starting utilization
        to 53 +- 0.5%; at 53.37% an RTL addition has about 3,600 um2.

@@ -73,6 +73,8 @@ Resets
 ``rst_n`` and ``lite_rst_n`` are asynchronous and enter two-stage synchronisers on
 their own clocks. Hold each low for at least six cycles of its clock
 (:doc:`interface`, Resets). Both must be asserted across the fall of ``test_mode``.
+Reset the event source and the result receiver with ``rst_n``, because an event or
+packet that it cuts carries no marker.
 
 Scan
 ----
@@ -149,3 +151,5 @@ Sender rules
 The ring-geometry block must keep every track's list within 399 contributions.
 A longer list is processed exactly but sets ``RING`` in ``ERRORS``, and a pass over
 it can exceed 1,000 cycles, so six passes may no longer fit the 66 us budget.
+A track's list must name each hit at most once, because a repeated hit is taken as
+separate contributions (:doc:`interface`, Track lists).

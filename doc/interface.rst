@@ -26,7 +26,7 @@ Port                         Dir   Clock     Use
 ``m_axis_tready``            in    clk       Result ready
 ``hit_in_data[127:0]``       in    clk       Hit bus from the hit decoder
 ``hit_in_valid``             in    clk       Hit bus valid
-``hit_out_data[127:0]``      out   clk       Hit bus to the event builder
+``hit_out_data[127:0]``      out   clk       Hit bus to the event builder, ``hit_in_data`` of two ``clk`` edges earlier, whatever the valid
 ``hit_out_valid``            out   clk       Hit bus valid, two cycles after ``hit_in_valid``
 ``s_axil_awaddr[7:0]``       in    lite_clk  Write address
 ``s_axil_awvalid``           in    lite_clk
@@ -99,7 +99,7 @@ The loader accepts a track's list when every condition below holds. The track mu
 
 * have its table beat received and *t* < *N*,
 * have its mask bit set,
-* have a start greater than the start of the last accepted track of its lane,
+* have a start greater than the start of the last accepted track of its lane (any start for the lane's first),
 * have a start below its lane's list count.
 
 A track whose mask bit is set but whose list is not accepted sets the ``START``
@@ -108,14 +108,18 @@ of the lane's next accepted track, or up to the lane's list count for the last o
 Every other track has an empty list. Contributions below the first accepted start
 of a lane belong to no track and are never used.
 
+A track's list names each hit at most once. A repeated hit is taken as separate
+contributions, and the gain is then not the change of the likelihood.
+
 A contribution whose hit index is not below *H* is kept with all five yields set
 to zero, and sets the ``HIT`` error, even when it belongs to no track. An accepted
-list longer than the single-track
-limit of 399 contributions sets the ``RING`` error and is still processed exactly.
-The stated list is compared, from its start to the next accepted start of its lane
-or to the lane's list count, whether or not all of it arrives.
-The ring-geometry block must not send such a list, because a pass over it can take
-more than 1,000 cycles.
+list longer than the single-track limit of 399 contributions sets the ``RING`` error
+and is still processed exactly. The stated list is compared, from its start to the
+next accepted start of its lane or to the lane's list count, whether or not all of
+it arrives. The ring-geometry block must not send such a list, because a pass over
+it can take more than 1,000 cycles. With two lanes the limit keeps every pass
+within 1,000 cycles. With three lanes no pass length is promised (:doc:`plan`, Cycle
+budget).
 
 Malformed events
 ~~~~~~~~~~~~~~~~
@@ -142,7 +146,7 @@ Result stream
 After its last pass, an event returns one word per track, in track order, with
 ``m_axis_tlast`` on the word of track *N*-1. An event with no tracks returns one
 word with the no-track code, with ``m_axis_tlast``. That word carries the format
-error bit like any other.
+error bit like any other. Its other bits are 0.
 
 ============ ===================================================================
 Bits         Field
@@ -158,7 +162,7 @@ Bits         Field
 ============ ===================================================================
 
 ``m_axis_tvalid`` may stay low between words. No input beat of the next event is
-accepted until the last word of the current event has been sent.
+accepted before the second ``clk`` edge after the one that sends the last word.
 
 Registers
 ---------
@@ -166,6 +170,7 @@ Registers
 The registers sit on ``lite_clk``. Addresses are byte addresses. Bits ``[1:0]`` of
 an address are ignored, an address with no register reads 0 and ignores writes, and
 every response is OKAY. Byte strobes are ignored: every write writes the whole word.
+Bits outside a field read 0.
 
 ======== =============== ==== ============ ==================================================
 Address  Name            Type Reset        Fields
@@ -182,19 +187,23 @@ Address  Name            Type Reset        Fields
                                            ``[3]`` LONG, ``[4]`` HIT, ``[5]`` RING
 0x18     ``COMMAND``     WO   0            Write 1 to ``[0]`` to clear ``ERRORS``,
                                            ``EVENT_COUNT`` and ``FLIP_COUNT``; reads 0
-0x1C     ``EVENT_COUNT`` RO   0            Events whose last result word has been sent
-0x20     ``FLIP_COUNT``  RO   0            Flips recorded, all events, including the
-                                           flip of each event's last permitted pass
+0x1C     ``EVENT_COUNT`` RO   0            ``[31:0]``, wraps: events whose last result
+                                           word has been sent
+0x20     ``FLIP_COUNT``  RO   0            ``[31:0]``, wraps: flips recorded, all events,
+                                           including the flip of each event's last
+                                           permitted pass
 0x24     ``LIMITS``      RO   0x0002018F   ``[9:0]`` single-track list limit (399),
                                            ``[17:16]`` lane count
 0x28     ``PASS_CYCLES`` RO   0            ``[15:0]`` longest pass of the last completed
-                                           event, in ``clk`` cycles
+                                           event, in ``clk`` cycles, or 0 when the event ran
+                                           no pass
 ======== =============== ==== ============ ==================================================
 
 ``CONFIG``, ``THRESHOLD`` and ``PASS_LIMIT`` live in the ``lite_clk`` domain. The
 engine copies ``THRESHOLD`` and ``PASS_LIMIT`` when it accepts an event's first
-beat, so a write during an event acts from the next event. ``ENABLE`` is looked at
-only between events: clearing it lets the current event finish.
+beat. A write whose ``s_axil_bvalid`` rises before the ``clk`` edge that accepts the
+first beat acts on that event, and a later one acts from the next. ``ENABLE`` is
+looked at only between events: clearing it lets the current event finish.
 
 A pass lasts from the cycle the sequencer starts it to the cycle it starts the
 next one, or, for the last pass, to the cycle it decides to end the event. The
@@ -204,12 +213,15 @@ pass reads.
 ``STATUS``, ``ERRORS``, ``PASS_CYCLES`` and the counters live in the ``clk`` domain and are read as
 levels. A clear command acts exactly once for each write. When a clear and an
 increment (or a new error bit) fall in the same ``clk`` cycle, the clear acts
-first: the counter reads 1 and the new error bit is set.
+first: the counter reads 1 and the new error bit is set. A read whose address is
+accepted on or after the ``clk`` edge that sends an event's last word sees that
+event in ``STATUS``, ``EVENT_COUNT`` and ``PASS_CYCLES``.
 
 The slave serves one transaction at a time. The address and data of a write may
 arrive in either order or together. When a read address and a complete write are
 offered in the same cycle, the write is served first and the read returns the new
-value.
+value. A read whose address is accepted after a write's response sees that write,
+a clear command included.
 
 Resets
 ------

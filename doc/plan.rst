@@ -253,11 +253,17 @@ The owning lane's single-port list must serve 512 evaluation reads and *n* updat
 reads in every pass, so no schedule within the five memories keeps a pass under
 1,000 cycles for every *n* up to 512. The single-track list limit of 399
 contributions keeps the bound for every event without errors. The longest pass
-comes from a lane that holds, in track order, the list at the limit, one list
-that fills the lane, five one-entry lists and then empty tracks. The walk reaches
-the empty tracks only after the last list is taken, and each waits for a free
-slot of its lane, so each adds two cycles. This mix takes 999 cycles at the limit
-and 1,017 cycles with a 416-entry list. The README lists the measured figures.
+found comes from a lane that holds, in track order, one list of 108 entries, the
+list at the limit, five one-entry lists and then empty tracks, with the other lane
+empty, 64 hits and the list at the limit flipped in pass 1. The walk reaches the
+empty tracks only after the last list is taken, and each waits for a free slot of
+its lane, so each adds two cycles. This mix takes 1,000 cycles, the bound itself
+(``runs/pass-bound.rst``).
+
+The pass bound, the event budget and the 399-entry limit hold for the two-lane
+build, which the requirements set. Nothing is promised for three lanes, where a
+track's last contribution waits for its lane's retirement slot, which then comes
+every third cycle.
 
 Floorplan
 ---------

@@ -790,7 +790,7 @@ CASES = [
      "Two full events with pass limit 2 in which pass 1 flips track 0, whose list has 399 entries, the "
      "single-track limit. Each lane holds, in track order, a list of 399 entries, one of 108, five of one entry "
      "and 25 empty tracks. The empty tracks are reached only after the last list is taken and wait for free "
-     "slots of their lane, which gives the longest pass found for an event without errors. The second event "
+     "slots of their lane, so each adds two cycles to the pass. The second event "
      "has 510 hits, which moves pass 1 to the other phase of the retirement slots. The bench reads the longest "
      "pass, and then repeats the first event after an idle longer than the 65,535-cycle range of the pass "
      "timer."),

@@ -106,3 +106,8 @@ the record run and the release run on run 11's layout (``release-1.2.txt``), and
 kit's extra DRC rules on its GDS found 0 errors (``release-1.2-extra-drc.txt``). Rebuild 1.1 is ``make
 extra-drc`` on a clean checkout of 7a85893 with an empty build folder
 (``release-1.1-extra-drc.txt``).
+
+Two bench records on the RTL of release 1.2 are not layout runs. ``mutant-rows.rst``
+gives the mutant check before and after the directed events of lane-1 track 47, and
+the probes of the two surviving rows. ``pass-bound.rst`` gives the pass length of
+four two-lane layouts at the 399-entry limit.

@@ -20,7 +20,7 @@ gds = "$stage/8_final.gds"
 # GDS (runs/release-1.0-extra-drc.txt).
 extra_rules = false
 
-# Views of release 1.1, copied by make release-views from run 10; each run's own
+# Views of release 1.2, copied by make release-views from run 11; each run's own
 # views must equal them
 [[rebuilt]]
 committed = "release/1.2/penwortham_pid.lef"

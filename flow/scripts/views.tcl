@@ -235,7 +235,7 @@ close $file
 puts "views: wrote $views_dir/$design.lef, [dict size $pin_layers] pins"
 
 # Write the functional constraints with the driving cells back in
-# Five digits keep clk at 8.69565 ns, half of lite_clk, as the source SDC gives it.
+# Five digits keep each period as the source SDC gives it.
 foreach line $driving {
   eval $line
 }

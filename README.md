@@ -108,13 +108,13 @@ The RTL is frozen at a0ccd9f. From then on an RTL change needs a reason from a r
 | Static IR drop | within 3% per rail | 0.063% (0.75 mV) on the worse rail, with a feed every 100 um where the chip's TopMetal2 straps cross | run 11, d5590e2 (release 1.2, 407210c) |
 | Power | reported | 79.3 mW on the workload at the typical corner at 125 MHz (clock 19.8 mW, registers 29.6 mW, SRAMs 16.6 mW); 18.09 mW between events, 43.19 mW on average at 10 kHz | run 11, d5590e2 (release 1.2, 407210c) |
 | Longest pass, full event | at most 1,000 cycles | 584 cycles | bench `test=workload`, run 11, d5590e2 (release 1.2, 407210c) |
-| Longest pass of any event without errors | at most 1,000 cycles | 999 cycles (lane mix at the 399-entry limit) | bench `test=lanemix`, run 11, d5590e2 (release 1.2, 407210c) |
+| Longest pass of any event without errors | at most 1,000 cycles | 1,000 cycles (lane 0 holding lists of 108 and 399 entries and five of one, lane 1 empty, 64 hits) | bench on 16b269c, one event per layout (`runs/pass-bound.rst`) |
 | Event (loading, six passes, results) | at most 7,590 cycles (66 us at 115 MHz, 60.7 us at 125 MHz) | 5,129 cycles | bench `test=workload`, run 11, d5590e2 (release 1.2, 407210c) |
 | Pass with one list at the limit | at most 1,000 cycles | 959 cycles at 399 entries (512 entries: 1,070) | bench `test=longlist`, run 11, d5590e2 (release 1.2, 407210c) |
 | Size | about 32,000 cells (estimate), at most 64,000 | 43,616 logic cells without buffers and ties, 7,160 flip-flops, LANES = 2; 63,689 cells after routing | sign-off `size`, run 11, d5590e2 (release 1.2, 407210c) |
 | Utilization and outline | 53% at the start, width over height 1.5 | 53.47% at the start, in the outline frozen at 53.04%; 45.85% of the core outside the SRAMs after routing | floorplan check, CI on 407210c; `measure.tcl`, run 11, d5590e2 (release 1.2, 407210c) |
 | Coverage | 90% of lines and branches | 99.81% lines, 99.61% branches | sign-off `coverage`, run 11, d5590e2 (release 1.2, 407210c) |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20; survivors in `tb/mutants.rst` | sign-off `mutants`, run 11, d5590e2 (release 1.2, 407210c) |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20; survivors in `tb/mutants.rst` | sign-off `mutants` on 16b269c (`runs/mutant-rows.rst`) |
 
 Figures from the bench come from the RTL with the kit's SRAM models. `runs/signoff.csv` holds the figures that the `record` check holds later runs to. Earlier layouts and their figures are in `runs/`.
 
@@ -131,7 +131,8 @@ Nothing that sign-off judges is open. These are open beyond it:
 
 Known weaknesses:
 
-- The worst lane mix (999 cycles at the limit) was found by a search over lane layouts with a cycle model of the lane, which matched 26 measured layouts; it is not a proof that no legal event passes 1,000 cycles.
+- The longest two-lane pass known takes 1,000 cycles, the bound itself, and no proof shows that no legal event takes longer. Nothing is promised for three lanes (`doc/plan.rst`, Cycle budget).
+- The two surviving mutants in `tb/mutants.rst` rest on the RTL's sequencing and on probes over every bench test and 20 further random seeds (`runs/mutant-rows.rst`), not on a proof.
 - The directed event for the log step covers one log unit (lane 1, proton slot); stuck bits in the other log units' step registers are reached only by the random data.
 - `tests/lane_equiv/run.sh` proves cbefb7f's lane equal to dde6739's, but leaves 10 points unproven against the lane of ee85117: the next state of `stream_stop` matches only on states reached from reset, which the induction does not know. The bench's unchanged figures stand in for that proof.
 - The scan and four-state scripts name their work folder after the design file, so two runs on files of the same name overwrite each other.
