@@ -47,6 +47,8 @@ run 11a            8bbcc6d      make signoff     -1.283     -2.524         +0.04
 run 11             d5590e2      make signoff     +0.076     0              +0.044    0        0     125 MHz, 63,689 cells, 79.3 mW
 release 1.2        407210c      --record         +0.076     0              +0.044    0        0     run 11's layout, PASS
 release 1.2        9c65015      --release        +0.076     0              +0.044    0        0     run 11's layout, PASS
+rebuild 1.2        9411ebe      make signoff     +0.076     0              +0.044    0        0     empty build, PASS, 203 min
+rebuild 1.2        9411ebe      --release        +0.076     0              +0.044    0        0     same folder, PASS
 ================== ============ ================ ========== ============== ========= ======== ===== ===================
 
 Routes 1 to 3 and final 1 are recorded in ``first-pass.rst``, and the record run,
@@ -106,6 +108,10 @@ the record run and the release run on run 11's layout (``release-1.2.txt``), and
 kit's extra DRC rules on its GDS found 0 errors (``release-1.2-extra-drc.txt``). Rebuild 1.1 is ``make
 extra-drc`` on a clean checkout of 7a85893 with an empty build folder
 (``release-1.1-extra-drc.txt``).
+Rebuild 1.2 is ``make signoff`` and ``signoff run --release`` on a clean checkout of
+9411ebe with an empty build folder (``release-1.2-clean.txt``). Its RTL, constraints
+and flow are those of 9c65015 but for one comment; ``rebuilt`` found views equal to
+``release/1.2/`` and ``record`` figures equal to run 11's.
 
 Two bench records on the RTL of release 1.2 are not layout runs. ``mutant-rows.rst``
 gives the mutant check before and after the directed events of lane-1 track 47, and

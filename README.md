@@ -4,11 +4,11 @@
 
 ![Floorplan of run 11, standard cells coloured by unit](runs/run11-units.png)
 
-The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 7 own checks passed; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures), and then `signoff run signoff/penwortham_pid.toml --release` gave **`SIGNOFF PASS`** (31 passed; `runs/release-1.2.txt`). Both ran on run 11's build folder, not on an empty build of the release commit (Release 1.2, still open). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
+The design is **signed off** at 125 MHz. Release 1.2 (run 11, pictured) closes the same function, outline, pins and limits with `clk` at 8.0 ns and `lite_clk` at 16.0 ns. On run 11's layout, `make signoff` passed every sign-off check but `rebuilt` and `record`, which still held release 1.1's views and figures, and all 7 own checks passed; with release 1.2's views committed, `signoff run signoff/penwortham_pid.toml --record` gave **`SIGNOFF PASS`** (30 passed; `frozen`, `levels` and `faults` have nothing to judge, and `record` wrote the figures), and then `signoff run signoff/penwortham_pid.toml --release` gave **`SIGNOFF PASS`** (31 passed; `runs/release-1.2.txt`). Both ran on run 11's build folder; the release built again from an empty build folder also gave **`SIGNOFF PASS`** (Release 1.2). `runs/grade125-trials.rst` records the run, and `runs/run11-signoff.txt` its own lines. What release 1.2 still leaves open is listed in its section.
 
 ## Release 1.2
 
-Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 9c65015 with `make signoff` (407210c added the views, 9c65015 the figures of `runs/signoff.csv`). Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. The kit's extra DRC rules found 0 errors on its GDS in all six tiles (`runs/release-1.2-extra-drc.txt`). Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
+Release 1.2 is the layout of run 11, at 125 MHz: `clk` 8.0 ns, `lite_clk` 16.0 ns (still `clk` divided by two), scan shift at 25 MHz. Build it from 9c65015 with `make signoff` (407210c added the views, 9c65015 the figures of `runs/signoff.csv`). Run 11 is `make signoff` on a clean checkout of 8bbcc6d with an empty build folder, which built every stage from synthesis to detailed routing; the working tree then moved to d5590e2, which changes the ECO stage alone, and `make signoff` reran the ECO stage onward (`runs/grade125-trials.rst`). Its views are committed in `release/1.2/` and held by `[[rebuilt]]`, and `runs/signoff.csv` holds its figures. The kit's extra DRC rules found 0 errors on its GDS in all six tiles (`runs/release-1.2-extra-drc.txt`). Built from an empty build folder on a clean checkout of 9411ebe, which differs from 9c65015 only in bench vectors, documents and two comments, `make signoff` (eight threads, 203 minutes) gave **`SIGNOFF PASS`** (31 passed; `rebuilt` found views equal to `release/1.2/`, and `record` figures equal to run 11's) with all 7 own checks passing, and `signoff run signoff/penwortham_pid.toml --release` on that build gave **`SIGNOFF PASS`** (31 passed; `runs/release-1.2-clean.txt`). In it the ECO stage's first detailed route held 4 Metal5 violations for 20 iterations and ended clean at iteration 62. Releases 1.0 and 1.1 still build from their own commits: release 1.1's commit, built again from an empty build folder, gave views equal to `release/1.1/` (`runs/release-1.1-extra-drc.txt`).
 
 | Figure | Target of 1.2 | Release 1.1 (run 10, 115 MHz) | Release 1.2 (run 11, 125 MHz) |
 |---|---|---|---|
@@ -44,7 +44,6 @@ Still open in release 1.2:
 - `clk` insertion delay: 2.90 ns at the slow corner to the latest register (`u_loader.g_end[14].list_end[5]`), against 2.57 ns in run 10 and the 2.2 ns target (`signoff/pending`, `clk_insertion_delay`). No fourth tree was built: on the worst paths of step 1 a tree that met 2.2 ns would save about 0.03 ns of derates. Why run 11's tree came out 0.33 ns deeper than run 10's was not analysed.
 - The worst paths now start at lane 1's `add_match_history` (the update stage's bypass select) and run through its fan-out to 32 bits and the 32-bit add (+0.076 ns at sign-off, -0.395 ns at global route after repair, `runs/run11-classes.txt`). Registering the add's base behind the select would take the fan-out out of that path; the change was written and passed the bench, coverage and the mutant check (with one new surviving mutant, in the update stage's `busy`), but it is not in release 1.2 and has had no review or layout run.
 - Lane 1's walk, stream and flip control registers still stand south of the corridor (Open, below); no fix was made for them.
-- The release was built from a checkout whose build folder started empty at 8bbcc6d, with the ECO stage onward rebuilt at d5590e2, not from one empty build of the release commit. A `make signoff` of the release's flow from an empty build folder was started; its route stage read the same global-route figures as run 11 (-0.795 ns before repair, -0.386 ns after), and it was ended in the ECO stage, before sign-off, when this was committed.
 
 ## Release 1.1
 
